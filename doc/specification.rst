@@ -1,0 +1,583 @@
+STRUMA-DTF specification
+========================
+
+STRUMA-DTF is the di-track vertex and resonance finder of a Level-1 track
+trigger ASIC. It takes one time-multiplexed event of up to 24 positive and 24
+negative tracks, forms every opposite-charge pair, refits each pair to a common
+vertex, and reports the eight pairs of highest transverse momentum whose mass
+and vertex radius lie inside programmable bounds. The ASIC carries two of these
+blocks, one per event stream.
+
+The block runs on ``clk_trig`` at 962 MHz (1.0395 ns), 24 times the 40.08 MHz
+bunch clock. At full load an event arrives every 432 cycles (18 bunch
+crossings). It is built in ASAP7 as two levels: the refit tile ``dtf_tile``,
+hardened once and placed eight times, and the top ``dtf_top``, which holds the
+three SRAMs, the event control, the merge and the ports.
+
+This document is the specification from which the RTL, the reference model
+(``model/dtf_model.py``) and the testbench are written. Where the reference
+model and this text disagree, the text is right and the model is fixed.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - tile
+     - ``dtf_tile``
+     - 8 (``u_tile0`` to ``u_tile7``)
+     - pair former and cuts, ``N_ENGINES`` refit engines, window filter,
+       eight-deep keeper, tile control
+   * - top
+     - ``dtf_top``
+     - 1
+     - track input, three SRAMs, dispatch, spine stages, merge, result
+       output, register port
+
+``N_ENGINES`` (written E below) is the number of refit engines in a tile, 1 to
+3. It is a parameter of ``dtf_tile`` and of ``dtf_top`` with one value for the
+whole block, chosen from the first synthesis counts (see `Sizes`_).
+
+Tile units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``dtf_pair_former``
+     - holds the tile's three positive tracks with a valid bit each, pairs
+       each valid one with each broadcast negative track, applies the cuts and
+       queues survivors in a four-entry pair FIFO
+   * - ``dtf_engine``
+     - ``dtf_seed`` (starting vertex), ``dtf_iter_ring`` (four closest-approach
+       passes), ``dtf_finish`` (momenta, pair pT squared, vertex radius
+       squared, mass squared)
+   * - ``dtf_window``
+     - passes results whose mass squared and radius squared lie inside their
+       bounds
+   * - ``dtf_keeper``
+     - eight-deep sorted keeper, one insertion a cycle
+   * - ``dtf_tile_ctrl``
+     - event state, ``coll_done``, the free four-cycle engine count,
+       configuration copies, clock-gate enables
+
+Top units: ``dtf_track_in`` (stream input, charge split, slot manager),
+``dtf_dispatch`` (SRAM reads onto the distribution bus), ``dtf_spine_stage``
+(one register stage per tile column, both directions), ``dtf_merge`` (drains
+the tiles into a second ``dtf_keeper`` and writes the result slot),
+``dtf_result_out`` (reads result slots onto the output link), ``dtf_cfg_port``
+(the ``clk_cfg`` registers and handshake) and ``dtf_cfg_sync`` (the crossing
+into ``clk_trig``). SRAMs, clock gates, synchronizers and reset synchronizers
+sit behind the wrappers ``dtf_sram_256x64``, ``dtf_sram_128x64``,
+``dtf_clock_gate``, ``dtf_sync2`` and ``dtf_reset_sync``.
+
+Number formats
+--------------
+
+All arithmetic is on two's-complement integers. A signed value of w bits is
+written s\ *w*, an unsigned one u\ *w*. Two operators are used everywhere.
+
+``rhe(x, n)``
+  x divided by 2\ :sup:`n` and rounded to the nearest integer, ties to the even
+  integer, for n of 1 or more. With ``q = x >>> n`` (arithmetic shift, so
+  floor) and ``r = x - q * 2^n``, the result is ``q + 1`` when ``r > 2^(n-1)``,
+  or when ``r == 2^(n-1)`` and q is odd, and ``q`` otherwise. Negative x is
+  handled by the same rule, so ``rhe(-3, 1) = -2`` and ``rhe(-1, 1) = 0``.
+
+``sat(x, w)`` and ``usat(x, w)``
+  x clamped to the range of s\ *w* (-2\ :sup:`w-1` to 2\ :sup:`w-1` - 1) or of
+  u\ *w* (0 to 2\ :sup:`w` - 1).
+
+Products are exact: every multiplier is wide enough for its full product, and
+rounding and saturation happen only where a step below says so. Angles are u16
+in units of 2\ :sup:`-16` of a turn and wrap modulo 2\ :sup:`16`; an angle sum
+is always taken modulo 2\ :sup:`16`. Lengths (arc length, vertex and point
+coordinates) are s16 in one length unit (LU). Direction cosines and sines are
+s16 with 14 fraction bits (Q1.14), so 1.0 is 16384.
+
+Track word
+----------
+
+A track is one 64-bit word, from bit 63 down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+     - Meaning
+   * - 63:48
+     - ``curv``
+     - s16
+     - signed curvature; its sign bit gives the charge (0 positive)
+   * - 47:32
+     - ``phi``
+     - u16
+     - azimuth at the beam line, 2\ :sup:`-16` turn
+   * - 31:16
+     - ``tanl``
+     - s16
+     - tan lambda, 12 fraction bits
+   * - 15:4
+     - ``z0``
+     - s12
+     - longitudinal impact parameter
+   * - 3:0
+     - ``qual``
+     - u4
+     - track quality
+
+Tracks start at the beam line (zero transverse impact parameter). The angle
+turned after an arc length s is ``rhe(curv * s, 12)`` angle units, so a
+curvature of 1 turns 2\ :sup:`-28` of a turn per LU.
+
+Tables
+------
+
+Three read-only tables are used. The RTL holds them as combinational ROMs that
+``model/gen_tables.py`` generates from the reference model, so both use the
+same entries.
+
+Sine and cosine
+  A quarter table ``QS[k]`` for k = 0 to 256 holds
+  ``round(16384 * sin(2 pi k / 1024))``, rounded to nearest (no entry is a
+  tie), so ``QS[0] = 0`` and ``QS[256] = 16384``. The full table over
+  k = 0 to 1023 follows by symmetry: ``SIN[k] = QS[k]`` for k up to 256,
+  ``QS[512 - k]`` for 257 to 511, ``-QS[k - 512]`` for 512 to 768 and
+  ``-QS[1024 - k]`` for 769 to 1023. ``CS(a)`` of an angle a returns the pair
+  ``(SIN[(k + 256) mod 1024], SIN[k])``, cosine first, with
+  ``k = rhe(a, 6) mod 1024``.
+
+Reciprocal
+  ``RT[i]`` for i = 1 to 255 holds 65536 / i rounded to the nearest integer
+  (no entry is a tie) and limited to 65535, so ``RT[1] = 65535``,
+  ``RT[2] = 32768`` and ``RT[255] = 257``.
+  ``RECIP(x, n, m)`` of a non-negative x returns ``RT[i]`` with
+  ``i = min(255, max(m, rhe(x, n)))``.
+
+Secant of the dip angle
+  ``AT[j]`` for j = 0 to 128 holds ``256 * sqrt(256 + j * j)`` rounded to the
+  nearest integer, which is sqrt(1 + (j / 16)\ :sup:`2`) with 12 fraction
+  bits. ``AT[0] = 4096`` and ``AT[128] = 33023``. ``SEC(t)`` returns ``AT[j]``
+  with ``j = min(128, rhe(abs(t), 8))``.
+
+Refit arithmetic
+----------------
+
+A pair is a positive track A and a negative track B. Each engine computes the
+steps below for one pair, exactly as written and in this order. The engine's
+pipeline structure is free as long as every result is bit-exact.
+
+Seed
+~~~~
+
+``R_REF`` is the reference radius from the configuration (u15, in LU).
+
+S1. ``d = s16((phiB - phiA) mod 2^16)``, the signed azimuth difference.
+
+S2. ``phiM = (phiA + rhe(d, 1)) mod 2^16``, the mean azimuth.
+
+S3. ``(cm, sm) = CS(phiM)``.
+
+S4. ``Vx = sat(rhe(R_REF * cm, 14), 16)`` and
+``Vy = sat(rhe(R_REF * sm, 14), 16)``.
+
+S5. ``sA = sB = R_REF``.
+
+The state of a pair is then ``(sA, sB, Vx, Vy)``: the two arc lengths and the
+current vertex.
+
+Closest-approach pass
+~~~~~~~~~~~~~~~~~~~~~
+
+Four passes run on the state, each as follows, with i standing for A and B in
+turn.
+
+P1. ``g_i = curv_i * s_i`` (s32), ``phi_i = (phi_i0 + rhe(g_i, 12)) mod 2^16``
+and ``psi_i = (phi_i0 + rhe(g_i, 13)) mod 2^16``, where ``phi_i0`` is the
+track's ``phi``. phi_i is the direction at arc length s_i and psi_i the
+direction of the chord from the beam line.
+
+P2. ``(ux_i, uy_i) = CS(phi_i)`` and ``(hx_i, hy_i) = CS(psi_i)``.
+
+P3. ``Px_i = sat(rhe(s_i * hx_i, 14), 16)`` and
+``Py_i = sat(rhe(s_i * hy_i, 14), 16)``, the point of track i at arc length
+s_i.
+
+P4. ``D = sat(rhe(uxA * uyB - uyA * uxB, 14), 16)``, the sine of the angle
+between the tangents.
+
+P5. ``wx = PxB - PxA`` and ``wy = PyB - PyA`` (s17, exact).
+
+P6. ``n = sat(rhe(wx * uyB - wy * uxB, 14), 16)``.
+
+P7. ``R = RECIP(abs(D), 6, 4)``. The floor of 4 bounds the step for nearly
+parallel tangents (below about 0.9 degrees).
+
+P8. ``m = n * R`` (s33), negated when D is negative, then
+``t = sat(rhe(m, 12), 16)``, the distance from point A to the tangents'
+intersection along track A's tangent.
+
+P9. ``Vx' = sat(PxA + rhe(t * uxA, 14), 16)`` and
+``Vy' = sat(PyA + rhe(t * uyA, 14), 16)``, the new vertex.
+
+P10. For each track, ``e_i = rhe((Vx' - Px_i) * ux_i + (Vy' - Py_i) * uy_i, 14)``
+with the differences exact (s17), and ``s_i' = sat(s_i + e_i, 16)``: the arc
+length moves by the projection of the vertex offset on the tangent.
+
+The new state is ``(sA', sB', Vx', Vy')``. The state after the fourth pass is
+the fitted one.
+
+Finish
+~~~~~~
+
+F1. For each track, ``phi_i = (phi_i0 + rhe(curv_i * s_i, 12)) mod 2^16`` and
+``(ux_i, uy_i) = CS(phi_i)``, the direction at the vertex.
+
+F2. ``pt_i = RECIP(abs(curv_i), 7, 1)`` (u16), the transverse momentum.
+
+F3. ``px_i = rhe(pt_i * ux_i, 14)`` and ``py_i = rhe(pt_i * uy_i, 14)`` (s17).
+
+F4. ``Px = pxA + pxB`` and ``Py = pyA + pyB`` (s18).
+
+F5. ``K = usat(rhe(Px * Px + Py * Py, 18), 16)``, the pair pT squared. K is
+the sort key.
+
+F6. ``aA = SEC(tanlA)`` and ``aB = SEC(tanlB)``.
+
+F7. ``G = rhe(aA * aB, 12) - rhe(tanlA * tanlB, 12) - rhe(uxA * uxB + uyA * uyB, 16)``
+(12 fraction bits), then ``G = usat(G, 20)``, so a negative G becomes 0. G is
+``cosh`` of the pseudorapidity difference less the cosine of the azimuth
+difference.
+
+F8. ``Q = rhe(ptA * ptB, 16)`` (u16).
+
+F9. ``M = usat(rhe(Q * G, 19), 16)``, the massless mass squared.
+
+F10. ``Rv = usat(rhe(Vx * Vx + Vy * Vy, 14), 16)``, the vertex radius squared.
+
+Cuts, window and sort key
+-------------------------
+
+A track passes the track cuts when ``abs(curv) <= CURV_MAX``,
+``abs(z0) <= Z0_MAX`` and ``qual >= QUAL_MIN``. A pair of two passing tracks
+passes the pair cut when ``abs(z0A - z0B) <= DZ_MAX``. Magnitudes are exact
+(``abs(-32768) = 32768``). Pairs that fail are not refitted.
+
+The window passes a refitted pair when ``M_LO <= M <= M_HI`` and
+``R_LO <= Rv <= R_HI``, all unsigned and inclusive.
+
+Every passing pair is a result word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:48
+     - ``K``
+     - pair pT squared (F5)
+   * - 47:43
+     - ``pos_index``
+     - arrival index of track A among the event's positive tracks, 0 to 23
+   * - 42:38
+     - ``neg_index``
+     - arrival index of track B among the negative tracks, 0 to 23
+   * - 37:22
+     - ``M``
+     - mass squared (F9)
+   * - 21:6
+     - ``Rv``
+     - vertex radius squared (F10)
+   * - 5:0
+     - zero
+     -
+
+The sort key is bits 63:38 of the result word, unsigned: pT squared, then the
+pair number ``{pos_index, neg_index}``. A larger key ranks higher. The pair
+number makes every key of an event distinct, so the kept set and its order do
+not depend on the order in which engines finish. The eight results of highest
+key are reported, highest first.
+
+Configuration
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Reset value
+     - Use
+   * - ``CURV_MAX``
+     - u16
+     - 65535
+     - track cut on abs(curv)
+   * - ``Z0_MAX``
+     - u12
+     - 4095
+     - track cut on abs(z0)
+   * - ``QUAL_MIN``
+     - u4
+     - 0
+     - track cut on qual
+   * - ``DZ_MAX``
+     - u13
+     - 8191
+     - pair cut on abs(z0A - z0B)
+   * - ``R_REF``
+     - u15
+     - 1024
+     - seed radius
+   * - ``M_LO``, ``M_HI``
+     - u16
+     - 0, 65535
+     - mass window
+   * - ``R_LO``, ``R_HI``
+     - u16
+     - 0, 65535
+     - radius window
+
+The reset values pass every track and pair. The register map and its
+handshake are in the interface document (Register port). The distribution bus
+carries the configuration in two words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 63:48, 47:36, 35:32, 31:19, 18:4, 3:0
+     - ``CURV_MAX``, ``Z0_MAX``, ``QUAL_MIN``, ``DZ_MAX``, ``R_REF``, zero
+   * - 1
+     - 63:48, 47:32, 31:16, 15:0
+     - ``M_LO``, ``M_HI``, ``R_LO``, ``R_HI``
+
+Result packet
+-------------
+
+Every event gives one packet on the output link: a header word, then its kept
+pairs in descending key order, with ``res_last`` on the final word (on the
+header when no pair is kept). Packets leave in the order in which their events
+arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:56
+     - ``event``
+     - event number, counted modulo 256 from 0 after a ``clk_trig`` reset
+   * - 55:53
+     - ``slot``
+     - slot that held the event
+   * - 52:48
+     - ``pos_count``
+     - positive tracks kept, 0 to 24
+   * - 47:43
+     - ``neg_count``
+     - negative tracks kept, 0 to 24
+   * - 42
+     - ``pos_overflow``
+     - more than 24 positive tracks arrived; the rest were dropped
+   * - 41
+     - ``neg_overflow``
+     - more than 24 negative tracks arrived
+   * - 40:37
+     - ``pairs``
+     - number of pair words that follow, 0 to 8
+   * - 36:0
+     - zero
+     -
+
+Tracks are numbered by charge in arrival order. A track after the 24th of its
+charge is dropped and sets that charge's overflow flag. An event with no track
+of one charge gives a header only.
+
+Event flow
+----------
+
+Track input and slots
+~~~~~~~~~~~~~~~~~~~~~
+
+``dtf_track_in`` takes track words on a valid/ready stream. Each word goes into
+the SRAM of its charge (``u_sram_pos`` or ``u_sram_neg``) at address
+``{slot[2:0], index[4:0]}``, where index is the track's arrival index within
+its charge. The unit counts the tracks of each charge and closes the slot on
+the word with ``trk_last``. The block has eight slots. A slot holds one event's
+tracks and, later, its result packet in ``u_sram_res`` at
+``{slot[2:0], word[3:0]}``. A slot is taken by the first word of an event and
+is freed only when ``dtf_result_out`` has read the last word of that slot's
+result packet. ``trk_ready`` is low while no slot is free, so a stalled output
+link stops the input after eight events and never lets a new event overwrite
+an unread result. ``trk_ready`` is also low while a held word cannot be written
+because dispatch reads the same SRAM, since dispatch reads win.
+
+Dispatch
+~~~~~~~~
+
+``dtf_dispatch`` handles one event at a time in the tiles, in slot order of
+arrival. For an event it sends on the distribution bus, one word a cycle unless
+stated otherwise:
+
+#. configuration word 0, then configuration word 1, built from one snapshot of
+   the configuration shadow taken in the cycle before word 0;
+#. the event's positive tracks in index order, track p with ``dist_sel``
+   raised for tile p / 3 (integer division) only;
+#. once the merge of the previous event has emptied every keeper, the
+   negative tracks in index order, one every 12 / E cycles;
+#. the end-of-event word.
+
+Only the tracks that the slot holds are sent. The configuration and positive
+words of an event go out once every tile has raised ``coll_done`` for the
+previous event, which is during that event's merge.
+
+Tile
+~~~~
+
+The tile's distribution inputs (``dist_valid``, ``dist_kind``, ``dist_sel``,
+``dist_index``, ``dist_data``) are registered at the tile's pins, on the
+ungated clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dist_kind``
+     - Word
+     - Tile action
+   * - 0
+     - configuration, ``dist_index`` 0 or 1
+     - word 0 clears the three valid bits and the held-track count, lowers
+       ``coll_done`` and loads the pending copy of word 0; word 1 loads the
+       pending copy of word 1
+   * - 1
+     - positive track, ``dist_index`` = pos_index
+     - taken only with ``dist_sel`` high: stored with its index in the next
+       held position (0, 1, 2) and marked valid
+   * - 2
+     - negative track, ``dist_index`` = neg_index
+     - the first negative of an event makes the pending copy the working one;
+       each valid held track A is paired with it, in held order, and pairs
+       that pass the cuts enter the pair FIFO
+   * - 3
+     - end of event
+     - ``coll_done`` rises once every pair of the event has passed the window
+       and any survivor is in the keeper
+
+A tile with no valid held track forms no pair and raises ``coll_done`` on the
+end word. The working configuration changes only on the first negative track,
+so a register write never changes an event in flight.
+
+``dtf_tile_ctrl`` runs one free four-cycle count for the whole tile. Engine e
+(0 to E - 1) takes the head of the pair FIFO when the count equals e. Engines
+therefore deliver results in distinct cycles, and the keeper receives at most
+one result a cycle. With three valid held tracks and every pair passing, the
+negative interval of 12 / E cycles keeps the E engines exactly busy, and the
+four-entry FIFO never overflows.
+
+Collection
+~~~~~~~~~~
+
+``coll_pop`` is registered at the tile's pin. Each pop removes the head entry
+of the keeper. A fixed number of cycles after the pop (stated in the interface
+document), the tile drives ``coll_valid`` high for one cycle with the removed
+entry on ``coll_data``, or leaves ``coll_valid`` low when the keeper was empty.
+``coll_data`` is zero whenever ``coll_valid`` is low. Keeper entries leave
+highest key first.
+
+Merge and result
+~~~~~~~~~~~~~~~~
+
+The merge starts when the top has seen every tile's ``coll_done`` low at least
+once since configuration word 0 of the event, and then high. A ``coll_done``
+that is still high from the previous event is therefore never taken as the end
+of the current one. The merge pops every keeper eight times, inserts each
+returned entry into its own ``dtf_keeper``, and then writes the header and the
+kept pairs into the event's result slot. Merge writes win over result reads at
+``u_sram_res``. ``dtf_result_out`` reads result slots in event order against
+credits for a four-entry FIFO at the east pins, so a stalled link never loses a
+word in flight.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Scan shift
+     - Registers
+   * - ``clk_trig``
+     - 1.0395 ns (962 MHz)
+     - 10 ns
+     - everything but the register port
+   * - ``clk_cfg``
+     - 20 ns (50 MHz), asynchronous to ``clk_trig``
+     - 10 ns
+     - the register port and its registers
+
+The modes are func (``scan_en`` = 0, ``test_mode`` = 0) and shift
+(``scan_en`` = 1, ``test_mode`` = 1).
+
+``rst_trig_n`` and ``rst_cfg_n`` are active low and asynchronous at the pins.
+Each passes through a ``dtf_reset_sync`` of its own domain, which synchronizes
+both its assertion and its release, so every register, every port gate and
+every clock-gate enable sees the reset only on a clock edge of its domain. All
+registers but the synchronizers use a synchronous reset, because ASAP7 scan
+flip-flops have no asynchronous reset. The ``clk_trig`` reset reaches each tile
+as ``rst_n`` through ungated spine stages. Every clock-gate enable is forced on
+while its domain is in reset, so the synchronous reset reaches every register
+whatever state the gates came up in. In test mode the reset synchronizers are
+bypassed and both resets are controlled from the pins.
+
+The ready and valid outputs of a domain (``trk_ready``, ``res_valid``,
+``cfg_ack``) are their registers ANDed with the inverse of that domain's
+registered synchronized reset. No port therefore completes a transfer in a
+cycle in which the logic behind it is in reset, and the outputs change only on
+their own clock's edges.
+
+A ``clk_trig`` reset alone empties the block: events in the slots and in the
+tiles are lost, a result packet being sent stops without ``res_last``, and the
+event number restarts at 0. The receiver discards a packet cut short this way;
+the reset of the block is part of the trigger's reset, which the receiver sees
+too. The configuration registers keep their values, and the ``clk_trig`` shadow
+is reloaded from them in full before ``trk_ready`` rises again.
+
+A ``clk_cfg`` reset alone returns the configuration registers to their reset
+values and holds ``cfg_ack`` low. Events in flight keep the configuration they
+were dispatched with. The reset values reach the shadow through the ordinary
+crossing and apply to events dispatched after that.
+
+The minimum length of each reset, and the derivation, are in `Reset lengths`_.
+
+Clock gating
+------------
+
+Clock gating is in three levels. Level 1 is each tile's root gate, at its clock
+pin, and one gate for each top unit. Level 2 is one gate for each engine, the
+keeper and the pair former. Level 3 is the register-enable gates that synthesis
+infers. A small always-on set stays on the ungated clock and wakes the rest:
+the pin registers, skid buffer and FIFO of the track, result and register
+ports, the synchronizers and reset synchronizers, the spine stages that carry
+the reset, every gate-enable register, and in each tile the distribution and
+``coll_pop`` input registers and ``dtf_tile_ctrl``. Gated logic takes a word
+one cycle after the always-on register, so level 1 and 2 enables are registers
+that arrive early at gates near the root. At idle every tile's root gate and
+every top unit gate is off, the SRAMs are deselected, and only the trunk and
+the always-on set are clocked.
+
+The operand registers of every multiplier load only when their pipeline slot
+holds a pair, so the multiplier inputs hold still while an engine is empty.
