@@ -178,21 +178,26 @@ pipeline structure is free as long as every result is bit-exact.
 Seed
 ~~~~
 
-``R_REF`` is the reference radius from the configuration (u15, in LU).
+``R_REF`` is the reference radius from the configuration (u15, in LU). The
+starting vertex lies at R_REF along the mean azimuth of the two tracks. Each
+track starts at the foot of that vertex on its initial tangent, which for both
+tracks is at arc length R_REF times the cosine of half the opening angle.
 
 S1. ``d = s16((phiB - phiA) mod 2^16)``, the signed azimuth difference.
 
-S2. ``phiM = (phiA + rhe(d, 1)) mod 2^16``, the mean azimuth.
+S2. ``h = rhe(d, 1) mod 2^16``, half the opening angle.
 
-S3. ``(cm, sm) = CS(phiM)``.
+S3. ``(ch, sh) = CS(h)``; only ch is used.
 
-S4. ``Vx = sat(rhe(R_REF * cm, 14), 16)`` and
-``Vy = sat(rhe(R_REF * sm, 14), 16)``.
+S4. ``sA = sB = sat(rhe(R_REF * ch, 14), 16)``.
 
-S5. ``sA = sB = R_REF``.
+The state of a pair is then ``(sA, sB)``, the two arc lengths. Each pass also
+gives a vertex ``(Vx, Vy)``.
 
-The state of a pair is then ``(sA, sB, Vx, Vy)``: the two arc lengths and the
-current vertex.
+Two tracks from the beam line cross twice, at the beam line and at the
+vertex, and the passes converge to the crossing nearer the starting point.
+R_REF is therefore set near the radius of interest: the fit finds vertices
+between about 0.1 and 1.5 times R_REF.
 
 Closest-approach pass
 ~~~~~~~~~~~~~~~~~~~~~
@@ -222,7 +227,7 @@ P7. ``R = RECIP(abs(D), 6, 4)``. The floor of 4 bounds the step for nearly
 parallel tangents (below about 0.9 degrees).
 
 P8. ``m = n * R`` (s33), negated when D is negative, then
-``t = sat(rhe(m, 12), 16)``, the distance from point A to the tangents'
+``t = sat(rhe(m, 8), 16)``, the distance from point A to the tangents'
 intersection along track A's tangent.
 
 P9. ``Vx' = sat(PxA + rhe(t * uxA, 14), 16)`` and
@@ -232,8 +237,8 @@ P10. For each track, ``e_i = rhe((Vx' - Px_i) * ux_i + (Vy' - Py_i) * uy_i, 14)`
 with the differences exact (s17), and ``s_i' = sat(s_i + e_i, 16)``: the arc
 length moves by the projection of the vertex offset on the tangent.
 
-The new state is ``(sA', sB', Vx', Vy')``. The state after the fourth pass is
-the fitted one.
+The new state is ``(sA', sB')``. The arc lengths after the fourth pass and
+the vertex of the fourth pass are the fitted ones.
 
 Finish
 ~~~~~~
@@ -259,7 +264,7 @@ difference.
 
 F8. ``Q = rhe(ptA * ptB, 16)`` (u16).
 
-F9. ``M = usat(rhe(Q * G, 19), 16)``, the massless mass squared.
+F9. ``M = usat(rhe(Q * G, 14), 16)``, the massless mass squared.
 
 F10. ``Rv = usat(rhe(Vx * Vx + Vy * Vy, 14), 16)``, the vertex radius squared.
 
@@ -385,10 +390,10 @@ arrived.
      - slot that held the event
    * - 52:48
      - ``pos_count``
-     - positive tracks kept, 0 to 24
+     - positive tracks stored for the event, 0 to 24, before the cuts
    * - 47:43
      - ``neg_count``
-     - negative tracks kept, 0 to 24
+     - negative tracks stored for the event, 0 to 24, before the cuts
    * - 42
      - ``pos_overflow``
      - more than 24 positive tracks arrived; the rest were dropped
