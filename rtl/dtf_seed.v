@@ -1,0 +1,110 @@
+// Refit seed
+
+module dtf_seed (
+  input             clk,
+  input             rst_n,
+  input             pair_valid,
+  input      [63:0] track_pos,
+  input      [63:0] track_neg,
+  input      [4:0]  pos_index,
+  input      [4:0]  neg_index,
+  input      [14:0] r_ref,
+  output            enter_valid,
+  output     [47:0] enter_pos_track,
+  output     [47:0] enter_neg_track,
+  output     [9:0]  enter_pair_index,
+  output     [15:0] enter_arc_length,
+  output            busy
+);
+
+  // Round half to even: add half an LSB, then clear the result LSB when the
+  // dropped bits were exactly one half.
+
+  reg  [3:0]  seed_valid;
+  reg  [47:0] pos_track;
+  reg  [47:0] neg_track;
+  reg  [9:0]  pair_index;
+  reg  [14:0] radius;
+  reg  [15:0] half_angle;
+  reg  [15:0] cosine;
+  reg  [15:0] arc_length;
+
+  // Advance stage valid bits
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      seed_valid <= 4'd0;
+    end else begin
+      seed_valid <= {seed_valid[2:0], pair_valid};
+    end
+  end
+
+  // Capture the pair
+  // These registers hold the pair until it enters the ring four cycles
+  // later, on the first edge that can capture the next pair.
+  always @(posedge clk) begin
+    if (pair_valid) begin
+      pos_track <= track_pos[63:16];
+      neg_track <= track_neg[63:16];
+      pair_index <= {pos_index, neg_index};
+      radius <= r_ref;
+    end
+  end
+
+  // Halve the opening angle
+  wire signed [15:0] phi_difference = neg_track[31:16] - pos_track[31:16];
+  wire signed [16:0] difference_biased = {phi_difference[15], phi_difference} + 17'sd1;
+  wire               difference_tie = ~difference_biased[0];
+  wire        [15:0] half_angle_next = {difference_biased[16:2], difference_biased[1] & ~difference_tie};
+
+  always @(posedge clk) begin
+    if (seed_valid[0]) begin
+      half_angle <= half_angle_next;
+    end
+  end
+
+  // Look up the cosine of the half angle
+  wire [15:0] angle_biased = half_angle + 16'd32;
+  wire        angle_tie = (angle_biased[5:0] == 6'd0);
+  wire [9:0]  sine_index = {angle_biased[15:7], angle_biased[6] & ~angle_tie};
+  wire [9:0]  cosine_index = {sine_index[9:8] + 2'd1, sine_index[7:0]};
+  wire [15:0] cosine_value;
+
+  dtf_sincos_rom u_cosine (
+    .index (cosine_index),
+    .value (cosine_value)
+  );
+
+  always @(posedge clk) begin
+    if (seed_valid[1]) begin
+      cosine <= cosine_value;
+    end
+  end
+
+  // Scale the reference radius
+  wire signed [31:0] radius_product = $signed({1'b0, radius}) * $signed(cosine);
+  wire signed [31:0] radius_biased = radius_product + 32'sd8192;
+  wire               radius_tie = (radius_biased[13:0] == 14'd0);
+  wire signed [17:0] radius_round = {radius_biased[31:15], radius_biased[14] & ~radius_tie};
+  wire               radius_high = ~radius_round[17] & (radius_round[16:15] != 2'b00);
+  wire               radius_low = radius_round[17] & (radius_round[16:15] != 2'b11);
+  wire        [15:0] arc_length_next = radius_high ? 16'h7fff : (radius_low ? 16'h8000 : radius_round[15:0]);
+
+  always @(posedge clk) begin
+    if (seed_valid[2]) begin
+      arc_length <= arc_length_next;
+    end
+  end
+
+  assign enter_valid = seed_valid[3];
+  assign enter_pos_track = pos_track;
+  assign enter_neg_track = neg_track;
+  assign enter_pair_index = pair_index;
+  assign enter_arc_length = arc_length;
+  assign busy = |seed_valid;
+
+  // Check the pair spacing and the multiplier operands
+  pair_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(pair_valid && (|seed_valid[2:0])));
+  radius_hold: assert property (@(posedge clk) disable iff (!rst_n) seed_valid[0] || $stable(radius));
+  cosine_hold: assert property (@(posedge clk) disable iff (!rst_n) seed_valid[2] || $stable(cosine));
+
+endmodule

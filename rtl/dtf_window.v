@@ -1,0 +1,63 @@
+// Mass and radius window
+
+module dtf_window #(
+  parameter N_ENGINES = 2
+) (
+  input  wire                    clk,
+  input  wire                    rst_n,
+  input  wire [N_ENGINES-1:0]    result_valid,
+  input  wire [64*N_ENGINES-1:0] result,
+  input  wire [15:0]             m_lo,
+  input  wire [15:0]             m_hi,
+  input  wire [15:0]             r_lo,
+  input  wire [15:0]             r_hi,
+  output reg                     pass_valid,
+  output reg  [63:0]             pass_data
+);
+
+  reg  [63:0] selected;
+  wire        any_valid;
+  wire [15:0] mass;
+  wire [15:0] radius;
+  wire        in_window;
+  wire        take;
+
+  // Select the delivering engine
+  integer engine;
+  always @(*) begin
+    selected = 64'd0;
+    for (engine = 0; engine < N_ENGINES; engine = engine + 1) begin
+      selected = selected | ({64{result_valid[engine]}} & result[64 * engine +: 64]);
+    end
+  end
+
+  assign any_valid = |result_valid;
+
+  // Compare with the bounds
+  assign mass = selected[37:22];
+  assign radius = selected[21:6];
+  assign in_window = (mass >= m_lo) && (mass <= m_hi) && (radius >= r_lo) && (radius <= r_hi);
+  assign take = any_valid && in_window;
+
+  // Register the passing result
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pass_valid <= 1'b0;
+    end else begin
+      pass_valid <= take;
+    end
+  end
+
+  // Load on any result so that the bound compare drives only pass_valid
+  always @(posedge clk) begin
+    if (any_valid) begin
+      pass_data <= selected;
+    end
+  end
+
+  // Check that engines deliver in distinct cycles
+  one_result: assert property (@(posedge clk) disable iff (!rst_n)
+                               (result_valid & (result_valid - 1'b1)) == {N_ENGINES{1'b0}})
+    else $error("engine results %b meet in one cycle", result_valid);
+
+endmodule

@@ -1,0 +1,65 @@
+# STRUMA-DTF refit tile
+include = "signoff/dtf_tile.limits.toml"
+design = "designs/dtf_tile.json"
+patience = 2
+
+[files]
+synth = "build/dtf_tile/1_synth.v"
+odb = "build/dtf_tile/6_final.odb"
+gds = "build/dtf_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dtf_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dtf_tile_shift.sdc"]
+
+# Spine ports, from and to the spine stage of the tile's column
+[[timing.port]]
+name = ["rst_n", "dist_valid", "dist_kind", "dist_sel", "dist_index", "dist_data", "coll_pop"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["coll_done", "coll_valid", "coll_data"]
+output_ns = [0.0, 0.500]
+
+# Scan chains, 1 ns each way inside the top's 4 ns
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads at every port, clocks included
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# The tile is tested where it stands, inside the top's testbench, which holds the SRAMs
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones and are stitched into two chains after placement"
+
+# Floorplan check against a tile pin moved to the north edge
+[[fault]]
+name = "moved_tile_pin"
+build = "PLACED_ODB=build/dtf_tile/3_place.odb FAULT_ODB=build/dtf_tile/3_place.odb openroad -no_init -exit tests/faults/floorplan_moved_pin.tcl"
+command = "LEVEL=dtf_tile openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl"
+says = "FAIL pins"
+needs = ["build/dtf_tile/3_place.odb", "build/dtf_tile/2_floorplan.odb"]
