@@ -1,7 +1,7 @@
 // Configuration register port
 
 module dtf_cfg_port #(
-  parameter N_ENGINES = 2
+  parameter N_ENGINES = 1
 ) (
   input  wire        clk,
   input  wire        rst_n,

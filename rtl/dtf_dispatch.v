@@ -1,7 +1,7 @@
 // Event dispatch onto the distribution bus
 
 module dtf_dispatch #(
-  parameter N_ENGINES = 2
+  parameter N_ENGINES = 1
 ) (
   input  wire        clk,
   input  wire        rst_n,

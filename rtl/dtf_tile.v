@@ -1,7 +1,7 @@
 // Refit tile
 
 module dtf_tile #(
-  parameter N_ENGINES = 2
+  parameter N_ENGINES = 1
 ) (
   input  wire        clk_trig,
   input  wire        rst_n,

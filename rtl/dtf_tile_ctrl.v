@@ -1,7 +1,7 @@
 // Tile control
 
 module dtf_tile_ctrl #(
-  parameter N_ENGINES = 2
+  parameter N_ENGINES = 1
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
@@ -92,7 +92,8 @@ module dtf_tile_ctrl #(
   assign negative_word = word_valid && (word_kind == 2'd2);
   assign end_word = word_valid && (word_kind == 2'd3);
 
-  // Held tracks
+  // Held tracks. Positions fill in order, so their valid bits are the count
+  // as a thermometer.
   assign pos_load = positive_word && (held_count != 2'd3);
   assign pos_slot = held_count;
   assign neg_load = negative_word && (held_count != 2'd0);

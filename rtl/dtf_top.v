@@ -1,7 +1,7 @@
 // STRUMA-DTF top level
 
 module dtf_top #(
-  parameter N_ENGINES = 2
+  parameter N_ENGINES = 1
 ) (
   input  wire        clk_trig,
   input  wire        clk_cfg,
@@ -288,9 +288,7 @@ module dtf_top #(
     end
   endgenerate
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile0 (
+  dtf_tile u_tile0 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[1]),
     .dist_valid (spine_dist_valid[1]),
@@ -307,9 +305,7 @@ module dtf_top #(
     .scan_out   (tile_scan_out[0])
   );
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile1 (
+  dtf_tile u_tile1 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[2]),
     .dist_valid (spine_dist_valid[2]),
@@ -326,9 +322,7 @@ module dtf_top #(
     .scan_out   (tile_scan_out[1])
   );
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile2 (
+  dtf_tile u_tile2 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[3]),
     .dist_valid (spine_dist_valid[3]),
@@ -345,9 +339,7 @@ module dtf_top #(
     .scan_out   (tile_scan_out[2])
   );
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile3 (
+  dtf_tile u_tile3 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[4]),
     .dist_valid (spine_dist_valid[4]),
@@ -364,9 +356,7 @@ module dtf_top #(
     .scan_out   (tile_scan_out[3])
   );
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile4 (
+  dtf_tile u_tile4 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[1]),
     .dist_valid (spine_dist_valid[1]),
@@ -383,9 +373,7 @@ module dtf_top #(
     .scan_out   (tile_scan_out[4])
   );
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile5 (
+  dtf_tile u_tile5 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[2]),
     .dist_valid (spine_dist_valid[2]),
@@ -402,9 +390,7 @@ module dtf_top #(
     .scan_out   (tile_scan_out[5])
   );
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile6 (
+  dtf_tile u_tile6 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[3]),
     .dist_valid (spine_dist_valid[3]),
@@ -421,9 +407,7 @@ module dtf_top #(
     .scan_out   (tile_scan_out[6])
   );
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile7 (
+  dtf_tile u_tile7 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[4]),
     .dist_valid (spine_dist_valid[4]),

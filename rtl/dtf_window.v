@@ -1,7 +1,7 @@
 // Mass and radius window
 
 module dtf_window #(
-  parameter N_ENGINES = 2
+  parameter N_ENGINES = 1
 ) (
   input  wire                    clk,
   input  wire                    rst_n,
