@@ -37,11 +37,13 @@ module dtf_cfg_sync (
   reg          shadow_load;
   reg          shadow_gate_enable;
   reg          reload;
+  reg          armed;
   reg  [123:0] shadow;
   wire         shadow_clk;
   wire         request_synced;
   wire         cfg_running;
   wire         shadow_load_next;
+  wire         stale_request;
 
   dtf_sync2 u_sync_ack (
     .clk (clk_cfg),
@@ -131,18 +133,26 @@ module dtf_cfg_sync (
 
   // Load the shadow once for each request. Requests are ignored while the
   // clk_cfg reset pin is asserted, because the clk_cfg side holds no valid
-  // state until its reset has acted.
-  assign shadow_load_next = request_synced & ~ack & ~shadow_load & cfg_running;
+  // state until its reset has acted. A request that is already raised when
+  // the clk_trig reset ends carries a snapshot taken during the reset, which
+  // can be older than a write made since. It is acknowledged without a load,
+  // and the reload request then starts a fresh transfer.
+  assign shadow_load_next = request_synced & ~ack & ~shadow_load & cfg_running & armed;
+  assign stale_request = request_synced & ~ack & ~armed;
 
   always @(posedge clk_trig) begin
     if (!rst_trig_n) begin
       ack <= 1'b0;
+      armed <= 1'b0;
       shadow_load <= 1'b0;
       shadow_gate_enable <= 1'b1;
       shadow_valid <= 1'b0;
       reload <= 1'b1;
     end else begin
-      ack <= cfg_running & (shadow_load | (ack & request_synced));
+      ack <= cfg_running & (shadow_load | stale_request | (ack & request_synced));
+      if (!request_synced) begin
+        armed <= 1'b1;
+      end
       shadow_load <= shadow_load_next;
       shadow_gate_enable <= shadow_load_next;
       if (shadow_load) begin
