@@ -26,10 +26,13 @@ module dtf_merge (
 );
 
   // Dispatch puts its first negative on the bus five cycles after it sees
-  // popped_count change (one state cycle, three SRAM cycles, one bus
-  // register). Counting the pops as done five cycles before the last one
-  // leaves the merge therefore sends that negative in the cycle after it.
-  localparam POPPED_AT = 6'd59;
+  // popped_count change, and the tiles then take at least 75 cycles (spine,
+  // pin register, pair former, the engine's 70, window) to deliver its first
+  // result to a keeper. The last pop reaches the far tile's keeper about 72
+  // cycles after the first, so counting the pops as done after 16 of them
+  // leaves some 25 cycles of margin. The tile asserts that no result enters
+  // its keeper while pops are still owed.
+  localparam POPPED_AT = 6'd16;
 
   // The answer to pop a, issued in cycle b + a, reaches the input register in
   // cycle b + a + 13 (eight spine stages, four tile cycles, one input stage),

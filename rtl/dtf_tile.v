@@ -26,6 +26,8 @@ module dtf_tile #(
   reg  [4:0]             dist_index_q;
   reg  [63:0]            dist_data_q;
   reg                    coll_pop_q;
+  reg                    coll_done_seen;
+  reg  [3:0]             pops_owed;
   reg                    pop_wake_q;
   reg                    pop_read_q;
   reg                    coll_valid_q;
@@ -274,6 +276,29 @@ module dtf_tile #(
     .head_data(keeper_head_data),
     .count()
   );
+
+  // Count the pops that the merge still owes for the last finished event
+  always @(posedge clk_trig) begin
+    if (!rst_local_n) begin
+      coll_done_seen <= 1'b1;
+      pops_owed <= 4'd0;
+    end else begin
+      coll_done_seen <= coll_done;
+      if (coll_done && !coll_done_seen) begin
+        pops_owed <= 4'd8;
+      end else if (pop_read_q && (pops_owed != 4'd0)) begin
+        pops_owed <= pops_owed - 4'd1;
+      end
+    end
+  end
+
+  // Check that the next event's first result comes after the last pop of
+  // the previous one. Dispatch starts the negative broadcast while the merge
+  // is still popping, and this holds only because the engine's latency is
+  // longer than the rest of the pops.
+  keeper_emptied_first: assert property (@(posedge clk_trig) disable iff (!rst_local_n)
+                                         !(window_valid && (pops_owed != 4'd0)))
+    else $error("a result reached the keeper before the merge had emptied it");
 
   // Check that gated units never hold work behind a closed gate
   pair_gate_open: assert property (@(posedge clk_trig) disable iff (!rst_local_n)
