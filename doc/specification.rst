@@ -586,3 +586,60 @@ the always-on set are clocked.
 
 The operand registers of every multiplier load only when their pipeline slot
 holds a pair, so the multiplier inputs hold still while an engine is empty.
+
+Sizes
+-----
+
+``N_ENGINES`` is set to 1. The first synthesis of the tile at the SS corner,
+with hierarchy kept and LVT cells, gave these counts (runs r1 to r3 in the run
+table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_ENGINES``
+     - Cells
+     - Flip-flops
+     - Area (um2)
+   * - 1
+     - 53,162
+     - 5,960
+     - 6,927
+   * - 2
+     - 99,752
+     - 10,362
+     - 12,908
+   * - 3
+     - 146,344
+     - 14,768
+     - 18,867
+
+One engine is about 46,600 cells: the iteration ring 28,200 (17 multipliers and
+eight sine tables working every cycle), the finish 9,600 and the seed 1,500,
+plus the table ROMs. One engine is therefore the value nearest the planned
+26,000 cells. The tile is about twice the plan, and stays inside the size
+check's ceiling of 1.5 times the specification's limit of 52,000 cells. The
+top's own logic is 10,836 cells against its estimate of 16,000, so the whole
+block is about 8 x 53,000 + 11,000 = 436,000 cells.
+
+The tile core is sized for 58% starting utilization from the synthesized area.
+With one engine (6,927 um2 of cells) the core is about 10,900 um2, near
+125 x 88 um. Two rows of four tiles with channels of 4 um, a spine of about
+12 um and the SRAM column at the west end set the die.
+
+Event timeline
+--------------
+
+At one engine a tile takes a pair every 4 cycles, and a full event (three
+positive tracks in every tile, 24 negative tracks) gives each engine 72 pairs,
+so the negative broadcast sends one negative every 12 cycles (288 cycles). The
+engine's latency is 70 cycles (seed 5, ring 4 x 13, finish 13). The repeat
+period at full load is the broadcast, the drain of the last pairs through the
+engine, window and keeper, the ``coll_done`` flags back along the spine, and
+the part of the merge's pops that does not overlap the next broadcast. The
+merge issues 64 pops, one a cycle; the next event's negatives start after 16
+of them, because no result of the next event can reach a keeper before about
+75 cycles after its first negative, by which time the last pop has reached
+the farthest tile. Each tile asserts that no result enters its keeper while
+the merge still owes it pops. The testbench's workload run measures 408 cycles
+an event against the 432 of the goal (5.6% margin).

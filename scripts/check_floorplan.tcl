@@ -207,11 +207,6 @@ puts "check_floorplan: $level, placed $placed_odb, floorplan $floorplan_odb"
 
 # Flow settings
 set settings [interp create]
-interp eval $settings {
-  if {![info exists ::env(N_ENGINES)]} {
-    set ::env(N_ENGINES) 2
-  }
-}
 set settings_ok [expr {![catch {interp eval $settings [list source flow/asap7.tcl]; interp eval $settings [list source flow/$level.tcl]} message]}]
 if {!$settings_ok} {
   report settings 0 "flow/$level.tcl can't be read: $message"

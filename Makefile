@@ -1,0 +1,181 @@
+# STRUMA-DTF build
+#
+# Implementation, tile:  synth-tile floorplan-tile pdn-tile gplace-tile place-tile views-tile
+# Implementation, top:   synth-top floorplan-top pdn-top place-top
+# Both levels:           place
+# Clean:                 clean-tile clean-top
+#
+# Checks:                check-floorplan-tile check-floorplan-fault unit-engine unit-tile
+#
+# Variables: THREADS (default 4), TILE_BUILD, TOP_BUILD, TILE_SDC, TOP_SDC.
+# N_ENGINES is the RTL's own default: a hardened tile takes no parameter override.
+
+THREADS ?= 4
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+.PHONY: place clean-tile clean-top FORCE
+.DELETE_ON_ERROR:
+
+place: place-tile place-top
+
+# Rewrite a stamp only when the hash of its inputs changes, so that a stage reruns when
+# the content of its inputs changes and not merely their dates. $(1) adds settings.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo "$(1)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+## Tile
+
+TILE_BUILD ?= build/dtf_tile
+TILE_SDC ?= constraints/dtf_tile_func.sdc
+TILE_RTL := $(addprefix rtl/,dtf_tile.v dtf_tile_ctrl.v dtf_pair_former.v dtf_engine.v \
+  dtf_seed.v dtf_iter_ring.v dtf_finish.v dtf_sincos_rom.v dtf_recip_rom.v dtf_sec_rom.v \
+  dtf_window.v dtf_keeper.v dtf_clock_gate.v)
+TILE_ENV = LEVEL=dtf_tile BUILD=$(TILE_BUILD) THREADS=$(THREADS) \
+  SDC=$(TILE_SDC) RTL_FILES="$(TILE_RTL)"
+TILE_FLOW := flow/asap7.tcl flow/common.tcl flow/dtf_tile.tcl
+
+.PHONY: synth-tile floorplan-tile pdn-tile gplace-tile place-tile views-tile
+synth-tile: $(TILE_BUILD)/1_synth.v
+floorplan-tile: $(TILE_BUILD)/2_floorplan.odb
+pdn-tile: $(TILE_BUILD)/2_pdn.odb
+gplace-tile: $(TILE_BUILD)/3_1_gplace.odb
+place-tile: $(TILE_BUILD)/3_place.odb
+views-tile: $(TILE_BUILD)/dtf_tile.lef $(TILE_BUILD)/dtf_tile_SS.lib
+
+$(TILE_BUILD)/1_synth.stamp: FORCE $(TILE_RTL) flow/synth.tcl flow/srst_fold.v $(TILE_FLOW)
+	$(call stamp)
+$(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/1_synth.stamp
+	@mkdir -p $(TILE_BUILD)/logs
+	@echo "synth: $(TILE_BUILD)"
+	@$(TILE_ENV) $(YOSYS) -c flow/synth.tcl > $(TILE_BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/1_synth.log; exit 1; }
+	@grep "Chip area for top" $(TILE_BUILD)/reports/synth_stat.txt
+
+$(TILE_BUILD)/2_floorplan.stamp: FORCE $(TILE_BUILD)/1_synth.v $(TILE_SDC) flow/floorplan_tile.tcl $(TILE_FLOW)
+	$(call stamp)
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/2_floorplan.stamp
+	@echo "floorplan: $(TILE_BUILD)"
+	@$(TILE_ENV) $(OPENROAD_RUN) flow/floorplan_tile.tcl > $(TILE_BUILD)/logs/2_floorplan.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/2_floorplan.log; exit 1; }
+	@grep "^floorplan:" $(TILE_BUILD)/logs/2_floorplan.log
+
+$(TILE_BUILD)/2_pdn.stamp: FORCE $(TILE_BUILD)/2_floorplan.odb flow/pdn_tile.tcl $(TILE_FLOW)
+	$(call stamp)
+$(TILE_BUILD)/2_pdn.odb: $(TILE_BUILD)/2_pdn.stamp
+	@echo "pdn: $(TILE_BUILD)"
+	@$(TILE_ENV) $(OPENROAD_RUN) flow/pdn_tile.tcl > $(TILE_BUILD)/logs/2_pdn.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/2_pdn.log; exit 1; }
+	@grep "^pdn:\|PSM-0040" $(TILE_BUILD)/logs/2_pdn.log
+
+# Global placement alone, without timing weights: the quick stage that CI runs
+$(TILE_BUILD)/3_1_gplace.stamp: FORCE $(TILE_BUILD)/2_pdn.odb $(TILE_SDC) flow/gplace.tcl $(TILE_FLOW)
+	$(call stamp)
+$(TILE_BUILD)/3_1_gplace.odb: $(TILE_BUILD)/3_1_gplace.stamp
+	@echo "gplace: $(TILE_BUILD)"
+	@$(TILE_ENV) $(OPENROAD_RUN) flow/gplace.tcl > $(TILE_BUILD)/logs/3_1_gplace.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/3_1_gplace.log; exit 1; }
+	@grep "^gplace:" $(TILE_BUILD)/logs/3_1_gplace.log
+
+$(TILE_BUILD)/3_place.stamp: FORCE $(TILE_BUILD)/2_pdn.odb $(TILE_SDC) flow/place.tcl $(TILE_FLOW)
+	$(call stamp)
+$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/3_place.stamp
+	@echo "place: $(TILE_BUILD)"
+	@$(TILE_ENV) $(OPENROAD_RUN) flow/place.tcl > $(TILE_BUILD)/logs/3_place.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/3_place.log; exit 1; }
+	@grep "^3_\|^place:" $(TILE_BUILD)/logs/3_place.log
+
+# The top reads the tile's abstract and SS timing view from its latest database
+TILE_VIEW_SOURCE ?= $(TILE_BUILD)/3_place.odb
+$(TILE_BUILD)/views.stamp: FORCE $(TILE_VIEW_SOURCE) $(TILE_SDC) flow/views.tcl $(TILE_FLOW)
+	$(call stamp,$(TILE_VIEW_SOURCE))
+$(TILE_BUILD)/dtf_tile.lef $(TILE_BUILD)/dtf_tile_SS.lib &: $(TILE_BUILD)/views.stamp
+	@echo "views: $(TILE_BUILD)"
+	@$(TILE_ENV) VIEW_SOURCE=$(TILE_VIEW_SOURCE) DTF_VIEW=1 $(OPENROAD_RUN) flow/views.tcl \
+	  > $(TILE_BUILD)/logs/views.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/views.log; exit 1; }
+	@grep "^views:" $(TILE_BUILD)/logs/views.log
+
+clean-tile:
+	rm -rf $(TILE_BUILD)
+
+## Top
+
+TOP_BUILD ?= build/dtf_top
+TOP_SDC ?= constraints/dtf_top_func.sdc
+TOP_RTL := $(addprefix rtl/,dtf_top.v dtf_track_in.v dtf_dispatch.v dtf_spine_stage.v dtf_merge.v \
+  dtf_keeper.v dtf_result_out.v dtf_cfg_port.v dtf_cfg_sync.v dtf_sram_256x64.v dtf_sram_128x64.v \
+  dtf_clock_gate.v dtf_sync2.v dtf_reset_sync.v)
+TOP_ENV = LEVEL=dtf_top BUILD=$(TOP_BUILD) THREADS=$(THREADS) \
+  SDC=$(TOP_SDC) RTL_FILES="$(TOP_RTL)" BLOCK_VIEWS=$(TILE_BUILD)
+TOP_FLOW := flow/asap7.tcl flow/common.tcl flow/dtf_top.tcl
+TILE_VIEWS := $(TILE_BUILD)/dtf_tile.lef $(TILE_BUILD)/dtf_tile_SS.lib
+
+.PHONY: synth-top floorplan-top pdn-top place-top
+synth-top: $(TOP_BUILD)/1_synth.v
+floorplan-top: $(TOP_BUILD)/2_floorplan.odb
+pdn-top: $(TOP_BUILD)/2_pdn.odb
+place-top: $(TOP_BUILD)/3_place.odb
+
+# The tile is a hardened block here, read from its own timing view
+$(TOP_BUILD)/1_synth.stamp: FORCE $(TOP_RTL) $(TILE_BUILD)/dtf_tile_SS.lib flow/synth.tcl flow/srst_fold.v $(TOP_FLOW)
+	$(call stamp)
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "synth: $(TOP_BUILD)"
+	@$(TOP_ENV) $(YOSYS) -c flow/synth.tcl > $(TOP_BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
+	@grep "Chip area for top" $(TOP_BUILD)/reports/synth_stat.txt
+
+$(TOP_BUILD)/2_floorplan.stamp: FORCE $(TOP_BUILD)/1_synth.v $(TILE_VIEWS) $(TOP_SDC) flow/floorplan_top.tcl $(TOP_FLOW)
+	$(call stamp)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
+	@echo "floorplan: $(TOP_BUILD)"
+	@$(TOP_ENV) $(OPENROAD_RUN) flow/floorplan_top.tcl > $(TOP_BUILD)/logs/2_floorplan.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/2_floorplan.log; exit 1; }
+	@grep "^floorplan:" $(TOP_BUILD)/logs/2_floorplan.log
+
+$(TOP_BUILD)/2_pdn.stamp: FORCE $(TOP_BUILD)/2_floorplan.odb flow/pdn_top.tcl $(TOP_FLOW)
+	$(call stamp)
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_pdn.stamp
+	@echo "pdn: $(TOP_BUILD)"
+	@$(TOP_ENV) $(OPENROAD_RUN) flow/pdn_top.tcl > $(TOP_BUILD)/logs/2_pdn.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/2_pdn.log; exit 1; }
+	@grep "^pdn:\|PSM-0040" $(TOP_BUILD)/logs/2_pdn.log
+
+$(TOP_BUILD)/3_place.stamp: FORCE $(TOP_BUILD)/2_pdn.odb $(TILE_VIEWS) $(TOP_SDC) flow/place.tcl $(TOP_FLOW)
+	$(call stamp)
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp
+	@echo "place: $(TOP_BUILD)"
+	@$(TOP_ENV) $(OPENROAD_RUN) flow/place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/3_place.log; exit 1; }
+	@grep "^3_\|^place:" $(TOP_BUILD)/logs/3_place.log
+
+clean-top:
+	rm -rf $(TOP_BUILD)
+
+## Checks
+
+TILE_CHECK_ODB ?= $(TILE_BUILD)/3_place.odb
+
+.PHONY: check-floorplan-tile check-floorplan-fault unit-engine unit-tile
+check-floorplan-tile: $(TILE_CHECK_ODB)
+	LEVEL=dtf_tile PLACED_ODB=$(TILE_CHECK_ODB) $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
+# The same check must fail on a tile with one pin moved to the wrong edge
+check-floorplan-fault: $(TILE_CHECK_ODB)
+	@mkdir -p $(TILE_BUILD)/faults
+	PLACED_ODB=$(TILE_CHECK_ODB) FAULT_ODB=$(TILE_BUILD)/faults/moved_pin.odb $(OPENROAD) -no_init -exit tests/faults/floorplan_moved_pin.tcl
+	! LEVEL=dtf_tile PLACED_ODB=$(TILE_BUILD)/faults/moved_pin.odb CHECK_WORK=$(TILE_BUILD)/faults/check \
+	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl > $(TILE_BUILD)/faults/moved_pin.log 2>&1
+	grep '^FAIL pins' $(TILE_BUILD)/faults/moved_pin.log
+
+unit-engine:
+	tests/unit/run_engine.sh
+
+unit-tile:
+	tests/unit/tile_run.sh

@@ -1,0 +1,108 @@
+# Session setup
+
+source flow/asap7.tcl
+source flow/$::env(LEVEL).tcl
+
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+# Read physical views
+proc read_physical {} {
+  global synth_vts macros blocks
+  read_lef $::platform_tech_lef
+  foreach vt $synth_vts {
+    read_lef [platform_cell_lef $vt]
+  }
+  foreach macro $macros {
+    read_lef [platform_macro_lef $macro]
+  }
+  foreach block $blocks {
+    read_lef $::env(BLOCK_VIEWS)/$block.lef
+  }
+}
+
+# Read the setup corner's timing views
+proc read_timing {} {
+  global synth_vts macros blocks
+  foreach vt $synth_vts {
+    foreach lib [platform_libs $vt SS] {
+      read_liberty $lib
+    }
+  }
+  foreach macro $macros {
+    read_liberty [platform_macro_lib $macro]
+  }
+  foreach block $blocks {
+    read_liberty $::env(BLOCK_VIEWS)/${block}_SS.lib
+  }
+}
+
+# Open a stage's checkpoint with timing, constraints and parasitic estimates
+proc open_stage {odb} {
+  global floorplan_top_layer
+  read_timing
+  read_db $odb
+  read_sdc $::env(SDC)
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal M2-$floorplan_top_layer -clock M4-$floorplan_top_layer
+  puts "[file tail $odb]: [llength [get_cells *]] instances"
+}
+
+# Report setup timing in one place for every stage
+proc report_stage_timing {stage} {
+  global reports
+  set file $reports/${stage}_timing.txt
+  report_worst_slack -max -digits 1 > $file
+  report_tns -digits 1 >> $file
+  report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end >> $file
+  report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+  puts "$stage: worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+    TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+}
+
+# Connect the test enable of every clock gate to scan_en
+# Synthesis ties the inferred gates' SE low. Their tie cells are removed once nothing else reads them.
+proc tie_clock_gate_test_enables {} {
+  set block [ord::get_db_block]
+  set scan_en [[$block findBTerm scan_en] getNet]
+  set moved 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $scan_en} {
+      continue
+    }
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend ties [$driver getInst]
+        }
+      }
+    }
+    $pin disconnect
+    $pin connect $scan_en
+    incr moved
+  }
+  set removed 0
+  foreach tie [lsort -unique $ties] {
+    set out [lindex [$tie getITerms] 0]
+    foreach term [$tie getITerms] {
+      if {[$term isOutputSignal]} {
+        set out $term
+      }
+    }
+    set net [$out getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "clock gates: $moved test enables moved to scan_en, $removed tie cells removed"
+}

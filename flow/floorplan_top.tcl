@@ -1,0 +1,185 @@
+# Top floorplan
+
+source flow/common.tcl
+
+read_physical
+read_timing
+read_verilog $build/1_synth.v
+link_design $design
+read_sdc $::env(SDC)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# Find the macros by master
+set tiles {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "dtf_tile" && [regexp {u_tile(\d)$} [$inst getName] -> index]} {
+    dict set tiles $index $inst
+  } elseif {$master in $macros && [regexp {(u_sram_\w+)/} [$inst getName] -> wrapper]} {
+    dict set srams $wrapper $inst
+  }
+}
+if {[dict size $tiles] != 8 || [dict size $srams] != 3} {
+  error "floorplan: found [dict size $tiles] tiles and [dict size $srams] SRAMs, not 8 and 3"
+}
+set tile_master [[dict get $tiles 0] getMaster]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set sram_width [microns [[[dict get $srams u_sram_pos] getMaster] getWidth]]
+set sram_heights [lmap name {u_sram_pos u_sram_res u_sram_neg} {
+  microns [[[dict get $srams $name] getMaster] getHeight]
+}]
+
+# Measure the top's own cells
+set site [[lindex [$db getLibs] 0] findSite asap7sc7p5t]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+
+# Size the spine
+# The west and east ends run the full core height, and the channels between tiles hold
+# no rows, so the spine takes whatever area of the top's own cells the ends leave.
+set halo $floorplan_halo
+set rows_length [expr {4 * $tile_width + 3 * $floorplan_channel + 2 * $halo}]
+set ends_width [expr {$floorplan_west_logic + $floorplan_east_logic}]
+set fixed_height [expr {2 * $tile_height + 4 * $halo}]
+set needed [expr {$cell_area / $floorplan_utilization}]
+set spine [expr {($needed - $ends_width * $fixed_height) / ($rows_length + $ends_width)}]
+set sram_column [expr {[tcl::mathop::+ {*}$sram_heights] + 2 * $floorplan_sram_gap + 2 * $halo}]
+set spine [expr {max($spine, $floorplan_spine_min, $sram_column - $fixed_height)}]
+set spine [expr {ceil($spine / $row_height) * $row_height}]
+
+# Lay out the die from west to east and from south to north
+set margin $floorplan_margin
+set sram_x [expr {$margin + $halo}]
+set tile_x [expr {$sram_x + $sram_width + $halo + $floorplan_west_logic + $halo}]
+set core_width [expr {$tile_x - $margin + $rows_length - $halo + $floorplan_east_logic}]
+set core_height [expr {$fixed_height + $spine}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set south_y [expr {$margin + $halo}]
+set north_y [expr {$margin + $core_height - $halo - $tile_height}]
+set spine_y [expr {$margin + $core_height / 2}]
+puts [format "floorplan: top cells %.1f um2, spine %.2f um, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $spine $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$floorplan_top_layer -clock M4-$floorplan_top_layer
+
+# Place the tiles either side of the spine
+# The south row is mirrored about the x axis, so every tile's pins face the spine.
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$tile_x + $column * ($tile_width + $floorplan_channel)}]
+  place_macro -macro_name [[dict get $tiles $column] getName] -location [list $x $north_y] -orientation R0
+  place_macro -macro_name [[dict get $tiles [expr {$column + 4}]] getName] -location [list $x $south_y] -orientation MX
+}
+
+# Stack the SRAMs at the spine's west end
+# Mirrored about the y axis, their pins face east into the logic.
+set sram_res_height [lindex $sram_heights 1]
+set res_y [expr {$spine_y - $sram_res_height / 2}]
+set pos_y [expr {$res_y + $sram_res_height + $floorplan_sram_gap}]
+set neg_y [expr {$res_y - $floorplan_sram_gap - [lindex $sram_heights 2]}]
+foreach {name y} [list u_sram_pos $pos_y u_sram_res $res_y u_sram_neg $neg_y] {
+  set y [expr {floor($y / $row_height) * $row_height}]
+  place_macro -macro_name [[dict get $srams $name] getName] -location [list $sram_x $y] -orientation MY
+}
+
+# Keep cells away from every macro
+set halo_dbu [ord::microns_to_dbu $halo]
+foreach inst [concat [dict values $tiles] [dict values $srams]] {
+  odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+}
+
+set report [open $reports/floorplan.txt w]
+puts $report [format "cell_area_um2 %.2f" $cell_area]
+puts $report [format "spine_um %.3f" $spine]
+puts $report [format "core_um %.3f %.3f" $core_width $core_height]
+puts $report [format "die_um %.3f %.3f" $die_width $die_height]
+foreach inst [concat [dict values $tiles] [dict values $srams]] {
+  set box [$inst getBBox]
+  puts $report [format "%s %s %.3f %.3f %.3f %.3f" [$inst getName] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+close $report
+
+# Tie clock gate test enables
+tie_clock_gate_test_enables
+
+# Place the pins
+# Return the ports matching some patterns, in pattern order and then by bit
+proc ports_in_order {patterns} {
+  set order {}
+  foreach pattern $patterns {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+    lappend order {*}[lsort -dictionary $names]
+  }
+  return $order
+}
+
+# Place ports in a row along one edge, snapped to the layer's tracks
+proc place_row {names layer size edge start} {
+  global floorplan_pin_pitch die_width die_height
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set pitch [ord::dbu_to_microns [$tech_layer getPitch]]
+  set step [expr {$pitch * round($floorplan_pin_pitch / $pitch)}]
+  set position $start
+  foreach name $names {
+    set position [expr {$pitch * round($position / $pitch)}]
+    switch $edge {
+      south {set location [list $position [expr {[lindex $size 1] / 2}]]}
+      west {set location [list [expr {[lindex $size 0] / 2}] $position]}
+      east {set location [list [expr {$die_width - [lindex $size 0] / 2}] $position]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+}
+
+# Put the track input on the west edge and the results on the east edge, centred on the spine
+set west [ports_in_order {trk_valid trk_last trk_data* trk_ready}]
+set east [ports_in_order {res_valid res_last res_data* res_ready}]
+foreach {names edge} [list $west west $east east] {
+  set start [expr {$spine_y - $floorplan_pin_pitch * ([llength $names] - 1) / 2}]
+  place_row $names $floorplan_side_pin_layer $floorplan_side_pin_size $edge $start
+}
+
+# Start the south edge with the clock at the southwest corner, then resets, register port and scan
+set south [ports_in_order {clk_trig rst_trig_n clk_cfg rst_cfg_n cfg_req cfg_we cfg_addr* cfg_wdata* \
+  cfg_ack cfg_rdata* scan_en test_mode scan_in* scan_out*}]
+place_row $south $floorplan_pin_layer $floorplan_pin_size south [expr {$margin + $halo}]
+set placed [expr {[llength $west] + [llength $east] + [llength $south]}]
+if {$placed != [llength [$block getBTerms]]} {
+  error "floorplan: [llength [$block getBTerms]] ports but $placed placed"
+}
+puts "floorplan: [llength $west] pins west, [llength $east] east, [llength $south] south"
+
+# Insert well taps and row end caps, cutting the rows around the macros' keep-outs
+tapcell -distance 25 -halo_width_x $halo -halo_width_y $halo \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+report_stage_timing 2_floorplan
+write_db $build/2_floorplan.odb
+puts "floorplan: wrote $build/2_floorplan.odb"

@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one run of the flow on one level. Slack is at the SS corner with
+5% OCV and 35 ps setup uncertainty, with ideal clocks before the clock tree.
+TNS is in ns. A record in this folder explains every run that decided
+something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r1
+     - tile, E = 2
+     - before ebf4101
+     - floorplan
+     - -329
+     - -189
+     - not timed
+     - not routed
+     - not routed
+     - 99,752
+     - 12,908
+   * - r2
+     - tile, E = 2
+     - before ebf4101
+     - placement
+     - -391
+     - -335
+     - not timed
+     - not routed
+     - not routed
+     - 119,768 instances
+     - 64.5% utilization
+
+Records: `r1 and r2, first synthesis and placement of the tile <r1_r2_tile_first.rst>`_.

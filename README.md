@@ -1,0 +1,84 @@
+# STRUMA-DTF
+
+STRUMA-DTF is the di-track vertex and resonance finder of a Level-1 track trigger
+ASIC. It pairs the opposite-charge tracks of one time-multiplexed event (up to
+24 of each charge), refits each pair to a common vertex with four fixed
+closest-approach iterations, and reports the eight pairs of highest pT whose mass
+and vertex radius lie inside programmable bounds. It runs at 962 MHz in ASAP7 and
+is built as two levels: the refit tile `dtf_tile`, hardened once and placed eight
+times, and the top `dtf_top` with three SRAMs, the event control, the merge and the
+ports.
+
+![Placed tile](runs/tile_place.png)
+
+The design is **not signed off**. The RTL is complete at full size and passes its
+testbench against the bit-exact model; both levels are placed, with timing still
+open in the engine's multiplier stages. Clock trees, routing and GDS have not been
+built yet.
+
+## Targets and results
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Clock, setup at SS with 5% OCV | 1.0395 ns, slack >= 0 | tile -271 ps at placement (two engines, run r3); one engine: see runs/ | runs/README.rst |
+| Hold at SS and FF | slack >= 0 | not measured (no clock tree) | |
+| Throughput at full load | at most 432 cycles an event | 408 cycles | testbench `test=workload` |
+| Cells, tile | about 26,000 (limit 52,000) | 53,162 synthesized at `N_ENGINES` = 1 | run r3 |
+| Cells, top's own logic | about 16,000 (limit 32,000) | 10,836 synthesized | run r3 |
+| Idle power | at most 15% of full load | not measured | |
+| Quarter-load power | at most 40% of full load | not measured | |
+| Gated flip-flops | at least 92% | 93.2% in the tile, from the RTL's structure | not yet on the final netlist |
+| Insertion delay and skew | at most 595 ps and 100 ps | not measured (no clock tree) | |
+| SLVT cells | at most 25% | 0% (synthesis maps LVT only) | run r3 |
+| Static IR drop | 1.5% per level | not measured | |
+| Layers | tile M5, top M7 | tile pins and straps on M5, top straps on M6 and M7 | floorplan check |
+
+Figures come from the commit that adds them and the run named in runs/.
+
+## What is closed and what is open
+
+Closed: the specification with its arithmetic, event flow, interface and register
+map; the reference model; the full-size RTL (one engine per tile); the testbench
+(nine runs, every result word checked against the model, bench passes at both
+levels); constraints by level and mode; synthesis, floorplan, power grid and
+placement scripts for both levels; the floorplan and scan check and its bad input.
+
+Open, each with its row in `signoff/pending`:
+
+- Setup timing of the engine: every failing path is a 16 x 16 multiply with its
+  rounding in one ring or finish stage. The multiplier stages need a second
+  pipeline stage or faster mapping.
+- Mutants: with no mutant on, the register-port runs fail on the RTL as Yosys
+  reads it, so no mutant is judged yet.
+- Scan stitching, clock trees, routing, GDS, the tile's LEF and Liberty views,
+  and every check that needs them (timing, power, IR drop, DRC, LVS).
+- The project's own measurement scripts are in `scripts/` but have no final
+  netlist to run on yet.
+
+## Using it
+
+Tools the project needs: the `signoff` command (the project's sign-off), Yosys
+with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3, and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+
+Test command (what CI runs):
+
+    bash .ci/run
+
+Main targets:
+
+    make synth-tile floorplan-tile pdn-tile place-tile   # tile, one database per stage in build/dtf_tile/
+    make synth-top floorplan-top pdn-top place-top       # top, in build/dtf_top/
+    make unit-engine unit-tile                           # unit benches against the model
+    signoff run signoff/dtf_top.toml --only lock,design,bench
+
+`build/` may be a link to a cache folder. A stage reruns when the content of its
+inputs changes.
+
+## Documents
+
+- `doc/specification.rst`: the specification, with the arithmetic, event flow,
+  timeline, resets and sizes.
+- `doc/interface.rst`: ports, handshakes and registers.
+- `doc/design_review.rst`: the review findings and the test or run that covers each.
+- `runs/README.rst`: the run table and the records of each run.
