@@ -33,7 +33,7 @@ module dtf_cfg_port #(
   reg         request;
   reg         write;
   reg  [5:0]  address;
-  reg  [31:0] write_data;
+  reg  [15:0] write_data;
   reg         ack;
   reg         gate_enable;
   reg  [15:0] curv_max;
@@ -77,7 +77,7 @@ module dtf_cfg_port #(
     if (cfg_req) begin
       write <= cfg_we;
       address <= cfg_addr;
-      write_data <= cfg_wdata;
+      write_data <= cfg_wdata[15:0];
     end
   end
 

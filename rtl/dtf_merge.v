@@ -69,7 +69,6 @@ module dtf_merge (
   reg  [63:0] input_data;
   wire        merge_clk;
   wire        keeper_pop;
-  wire        head_valid;
   wire [63:0] head_data;
   wire [3:0]  keeper_count;
   wire [63:0] header;
@@ -236,7 +235,7 @@ module dtf_merge (
     .insert_valid (input_valid),
     .insert_data  (input_data),
     .pop          (keeper_pop),
-    .head_valid   (head_valid),
+    .head_valid   (),
     .head_data    (head_data),
     .count        (keeper_count)
   );

@@ -42,5 +42,19 @@ something.
      - not routed
      - 119,768 instances
      - 64.5% utilization
+   * - r3
+     - tile, E = 1
+     - 36f41e8
+     - placement
+     - -303
+     - -39.5
+     - not timed
+     - 0
+     - not routed
+     - 60,026 instances
+     - 7,106 (60.7% utilization)
 
-Records: `r1 and r2, first synthesis and placement of the tile <r1_r2_tile_first.rst>`_.
+Records:
+
+- `r1 and r2, first synthesis and placement of the tile <r1_r2_tile_first.rst>`_
+- `r3, the tile with one engine <r3_tile_one_engine.rst>`_

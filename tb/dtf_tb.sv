@@ -464,7 +464,7 @@ module dtf_tb;
     int waited;
     aborted = 1'b0;
     read_data = 32'd0;
-    @(posedge clk_cfg);
+    cfg_tick();
     cfg_req <= 1'b1;
     cfg_we <= write;
     cfg_addr <= address;
@@ -473,7 +473,7 @@ module dtf_tb;
     // wait for the acknowledge
     waited = 0;
     do begin
-      @(posedge clk_cfg);
+      cfg_tick();
       waited++;
       if (cfg_abort) begin
         aborted = 1'b1;
@@ -494,7 +494,7 @@ module dtf_tb;
     // wait for the acknowledge to fall
     waited = 0;
     do begin
-      @(posedge clk_cfg);
+      cfg_tick();
       waited++;
       if (cfg_abort) begin
         aborted = 1'b1;
