@@ -643,3 +643,39 @@ of them, because no result of the next event can reach a keeper before about
 the farthest tile. Each tile asserts that no result enters its keeper while
 the merge still owes it pops. The testbench's workload run measures 408 cycles
 an event against the 432 of the goal (5.6% margin).
+
+Reset lengths
+-------------
+
+``rst_trig_n`` must stay low for at least 16 ``clk_trig`` cycles. After the pin
+falls, the two-stage synchronizer asserts the reset on the second edge. The
+top's units see it on the next edge, and ``dtf_result_out`` one edge later
+through its own copy at the east edge. A tile sees it after one spine stage
+per column (four at most) and its own input stage. An enable register then
+opens each gate on the next edge, and the gated registers take the reset on the
+edge after that. The farthest register is therefore reset by about the ninth
+edge, and every stage passes the pulse on without shortening it. The 16 cycles
+leave margin over the three cycles that the pulse must last at the far tile
+(enable register, gate, one reset edge).
+
+``rst_cfg_n`` must stay low for at least 4 ``clk_cfg`` cycles (80 ns): two
+synchronizer edges, the enable register of the register-port gate, and one
+reset edge.
+
+The two resets may be applied alone or together, in any order. The
+configuration crossing recovers from either reset in any cycle of a transfer:
+
+- A ``clk_cfg`` reset leaves the snapshot register as it is and waits for the
+  acknowledge to fall before it starts a transfer of the reset values, so the
+  ``clk_trig`` side never loads a snapshot that is changing. While the
+  ``clk_cfg`` reset pin is low the ``clk_trig`` side loads nothing.
+- A ``clk_trig`` reset clears the shadow's valid flag and raises a reload
+  request. A transfer request that is already raised when the reset ends may
+  carry a snapshot taken during the reset, before a later write. It is
+  acknowledged without a load, and the reload then starts a fresh transfer,
+  which reads the registers as they are. ``trk_ready`` stays low until that
+  transfer has loaded the shadow.
+
+The testbench's ``test=resets`` and ``test=cfg_resets`` runs apply each reset
+at its minimum length, alone and together, from a random start, in
+mid-traffic, and in each cycle of a register-port transfer and of the crossing.

@@ -21,6 +21,7 @@ module dtf_result_out (
 
   localparam FIFO_DEPTH = 4;
 
+  reg         rst_local_n;
   reg         gate_enable;
   reg         active;
   reg  [3:0]  word;
@@ -42,6 +43,13 @@ module dtf_result_out (
   wire        pop;
   wire        push;
 
+  // Retime the reset at the east edge. The synchronizer sits at the west end,
+  // and res_valid is gated by the reset in the same cycle, so the gating takes
+  // a local copy; this unit then enters and leaves reset one cycle later.
+  always @(posedge clk) begin
+    rst_local_n <= rst_n;
+  end
+
   assign slot = sent_count[2:0];
   assign pending = merged_count != sent_count;
 
@@ -53,7 +61,7 @@ module dtf_result_out (
 
   // Clock gate enable
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       gate_enable <= 1'b1;
     end else begin
       gate_enable <= pending | active | (|issue_valid) | transport_valid;
@@ -69,7 +77,7 @@ module dtf_result_out (
 
   // Read one packet, header first
   always @(posedge issue_clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       active <= 1'b0;
       word <= 4'd0;
       last_word <= 4'd0;
@@ -101,7 +109,7 @@ module dtf_result_out (
 
   // Carry the word towards the east pins
   always @(posedge issue_clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       transport_valid <= 1'b0;
       transport_last <= 1'b0;
     end else begin
@@ -117,14 +125,14 @@ module dtf_result_out (
   end
 
   // Output FIFO at the east pins, head in entry 0
-  assign res_valid = fifo_valid[0] & rst_n;
+  assign res_valid = fifo_valid[0] & rst_local_n;
   assign res_last = fifo_last[0];
   assign res_data = fifo_data[0];
   assign pop = res_valid & res_ready;
   assign push = transport_valid;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       popped_total <= 3'd0;
     end else if (pop) begin
       popped_total <= popped_total + 3'd1;
@@ -163,7 +171,7 @@ module dtf_result_out (
       assign load = push & ~shifted_valid & previous_valid;
 
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
           valid_q <= 1'b0;
           last_q <= 1'b0;
           data_q <= 64'd0;
