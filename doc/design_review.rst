@@ -51,7 +51,8 @@ Findings on the plan
      - Every gate enable is forced on while its domain is in reset; enable
        registers and the reset's spine stages are on the ungated clock; the
        minimum reset length is derived from the built depth.
-     - run ``test=resets`` (random start, idle, mid-traffic, mid-merge);
+     - runs ``test=resets`` and ``test=cfg_resets`` (random start, idle,
+       mid-traffic, mid-merge);
        gate-level simulation from random starts (sign-off gatesim); the
        four-state reset simulation script
    * - R4
@@ -78,8 +79,8 @@ Findings on the plan
      - medium
      - Dispatch reads win at the track SRAMs and ``trk_ready`` falls while a
        held word cannot be written; merge writes win at ``u_sram_res``.
-     - run ``test=stalls`` (continuous input during dispatch, stalled output
-       during merge)
+     - runs ``test=stalls,seed=1`` and ``test=stalls,seed=2`` (continuous
+       input during dispatch, stalled output during merge)
    * - R7
      - Each engine's phase count sat behind its own gate, so two engines could
        fall into the same phase and deliver two results to the one-insertion
@@ -105,14 +106,16 @@ Findings on the plan
      - medium
      - Result reads run against credits for a four-entry FIFO at the east
        pins.
-     - run ``test=stalls`` (random ``res_ready`` stalls, every word checked)
+     - runs ``test=stalls,seed=1`` and ``test=stalls,seed=2`` (random
+       ``res_ready`` stalls, every word checked)
    * - R10
      - The clock split gave the tile 170 ps, but four gate and buffer levels
        need about 205 ps in RVT.
      - medium
      - 300 ps for the top and 250 ps for the tile, LVT clock cells where
        needed, both derived from the built depth.
-     - tile clock-tree report; the flat insertion and skew script
+     - tile clock-tree report; the flat insertion and skew script (not run
+       yet: no clock tree is built)
    * - R11
      - The 224,000-cell target was to be read from the top's own placed cell
        count, which holds only about 16,000.
@@ -120,14 +123,15 @@ Findings on the plan
      - Cells are judged per level against each estimate, and the whole block
        by ``all_levels_cells`` at the top. The locked size limit stays a
        ceiling of twice each estimate.
-     - first synthesis counts for each ``N_ENGINES`` tried (runs/); placed
-       cells at both levels
+     - first synthesis counts for ``N_ENGINES`` 1 to 3 (specification,
+       Sizes; runs r1 to r3); placed cells at both levels
    * - R12
      - The plan said the kit ships no model of ``fakeram7_128x64``; it ships
        Liberty and LEF, and a black-box stub as Verilog.
      - low
      - The project writes its own simulation model.
-     - sign-off check ``macros`` at the top
+     - sign-off check ``macros`` at the top (not run yet: no routed top);
+       every testbench run simulates the model
 
 Cases from a second review
 --------------------------
@@ -149,7 +153,8 @@ Cases from a second review
      - A slot, for tracks and result together, is freed only when
        ``dtf_result_out`` has read the last word of its packet. ``trk_ready``
        falls while no slot is free.
-     - run ``test=stalls`` (output held for more than eight events)
+     - runs ``test=stalls,seed=1`` and ``test=stalls,seed=2`` (output held for
+       more than eight events)
    * - S2
      - After a finished event every ``coll_done`` is still high. For a small
        event (one positive, one negative) the top saw all of them high before
@@ -169,5 +174,43 @@ Cases from a second review
        the synchronous resets use only its registered output, so the outputs
        change only on their clock's edges. The assertion delay is part of the
        minimum reset length.
-     - run ``test=resets``; sign-off timing of the output ports (the gating
-       path now starts at a register)
+     - runs ``test=resets`` and ``test=cfg_resets``; sign-off timing of the
+       output ports (the gating path now starts at a register, retimed at the
+       east edge after run r4)
+
+Findings from implementation
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - One engine came to about 46,600 cells, so two engines put the tile at
+       four times its estimate, and one engine alone missed 432 cycles an
+       event (436) with the merge waiting for the last pop.
+     - high
+     - One engine per tile. The next event's negatives start after 16 of the
+       64 pops, because the engine's latency keeps its first result out of a
+       keeper until after the last pop; each tile asserts it.
+     - ``FIGURE cycles_per_event`` of ``test=workload`` (408); RTL assertion
+       ``keeper_emptied_first`` in every run
+   * - I2
+     - A register write made during a ``clk_trig`` reset reached events late:
+       a transfer raised during the reset carried an older snapshot and was
+       loaded as the first shadow.
+     - medium
+     - A request already raised when the ``clk_trig`` reset ends is
+       acknowledged without a load, and the reload starts a fresh transfer.
+     - run ``test=resets`` (write during a reset, event right after)
+   * - I3
+     - The reset synchronizer at the west end gated ``res_valid`` at the east
+       pins in the same cycle, 307 ps over the cycle at placement.
+     - medium
+     - ``dtf_result_out`` takes a local copy of the reset one cycle later.
+     - placement timing of the top (run r5)

@@ -53,8 +53,31 @@ something.
      - not routed
      - 60,026 instances
      - 7,106 (60.7% utilization)
+   * - r4
+     - top
+     - 290516a
+     - placement
+     - -307
+     - -0.3
+     - not timed
+     - 0
+     - not routed
+     - 14,830 instances (10,641 own cells)
+     - 82.2% with macros
+   * - r5
+     - top
+     - c2c577a
+     - placement
+     - +24
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 14,682 instances
+     - 82.2% with macros
 
 Records:
 
 - `r1 and r2, first synthesis and placement of the tile <r1_r2_tile_first.rst>`_
 - `r3, the tile with one engine <r3_tile_one_engine.rst>`_
+- `r4 and r5, first placement of the top <r4_r5_top_first.rst>`_

@@ -9,7 +9,7 @@ is built as two levels: the refit tile `dtf_tile`, hardened once and placed eigh
 times, and the top `dtf_top` with three SRAMs, the event control, the merge and the
 ports.
 
-![Placed tile](runs/tile_place.png)
+![Placed top with its eight tiles and three SRAMs (run r5)](runs/top_place.png)
 
 The design is **not signed off**. The RTL is complete at full size and passes its
 testbench against the bit-exact model; both levels are placed, with timing still
@@ -20,11 +20,11 @@ built yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.0395 ns, slack >= 0 | tile -271 ps at placement (two engines, run r3); one engine: see runs/ | runs/README.rst |
+| Clock, setup at SS with 5% OCV | 1.0395 ns, slack >= 0 | tile -303 ps at placement (run r3); top +24 ps at placement (run r5) | runs/README.rst |
 | Hold at SS and FF | slack >= 0 | not measured (no clock tree) | |
 | Throughput at full load | at most 432 cycles an event | 408 cycles | testbench `test=workload` |
 | Cells, tile | about 26,000 (limit 52,000) | 53,162 synthesized at `N_ENGINES` = 1 | run r3 |
-| Cells, top's own logic | about 16,000 (limit 32,000) | 10,836 synthesized | run r3 |
+| Cells, top's own logic | about 16,000 (limit 32,000) | 10,641 synthesized | run r5 |
 | Idle power | at most 15% of full load | not measured | |
 | Quarter-load power | at most 40% of full load | not measured | |
 | Gated flip-flops | at least 92% | 93.2% in the tile, from the RTL's structure | not yet on the final netlist |
@@ -40,7 +40,7 @@ Figures come from the commit that adds them and the run named in runs/.
 Closed: the specification with its arithmetic, event flow, interface and register
 map; the reference model; the full-size RTL (one engine per tile); the testbench
 (nine runs, every result word checked against the model, bench passes at both
-levels); constraints by level and mode; synthesis, floorplan, power grid and
+levels; mutants pass their bars); constraints by level and mode; synthesis, floorplan, power grid and
 placement scripts for both levels; the floorplan and scan check and its bad input.
 
 Open, each with its row in `signoff/pending`:
@@ -48,8 +48,9 @@ Open, each with its row in `signoff/pending`:
 - Setup timing of the engine: every failing path is a 16 x 16 multiply with its
   rounding in one ring or finish stage. The multiplier stages need a second
   pipeline stage or faster mapping.
-- Mutants: with no mutant on, the register-port runs fail on the RTL as Yosys
-  reads it, so no mutant is judged yet.
+- Mutants: the check passes its bars at the top; six mutants survive (two of
+  them clock-gate enables, which no port shows) and are listed in
+  `doc/verification.rst`.
 - Scan stitching, clock trees, routing, GDS, the tile's LEF and Liberty views,
   and every check that needs them (timing, power, IR drop, DRC, LVS).
 - The project's own measurement scripts are in `scripts/` but have no final
