@@ -179,3 +179,32 @@ unit-engine:
 
 unit-tile:
 	tests/unit/tile_run.sh
+
+## Measurement scripts
+
+TILE_SYNTH ?= $(TILE_BUILD)/1_synth.v
+TOP_SYNTH ?= $(TOP_BUILD)/1_synth.v
+SCRIPT_BUILD ?= build/scripts
+
+.PHONY: check-fourstate check-synth check-bad
+check-fourstate:
+	tests/fourstate/run_fourstate.sh $(SCRIPT_BUILD)/fourstate
+
+# Gated-flop and SLVT shares of the synthesized netlists
+check-synth: $(TILE_SYNTH) $(TOP_SYNTH)
+	LEVEL=dtf_tile NETLIST=$(TILE_SYNTH) $(OPENROAD) -no_init -no_splash -exit scripts/gated_share.tcl
+	LEVEL=dtf_top NETLIST=$(TOP_SYNTH) TILE_NETLIST=$(TILE_SYNTH) $(OPENROAD) -no_init -no_splash -exit scripts/gated_share.tcl
+	python3 scripts/slvt_share.py $(TOP_SYNTH) --tile $(TILE_SYNTH)
+
+# Each measurement script must fail on its bad input
+check-bad:
+	python3 scripts/gen_check_cases.py
+	! LEVEL=dtf_tile NETLIST=tests/cases/check_gated_tile.v $(OPENROAD) -no_init -no_splash -exit scripts/gated_share.tcl
+	! python3 scripts/slvt_share.py tests/cases/check_slvt_tile.v
+	! LEVEL=dtf_tile NETLIST=tests/cases/check_timing_tile.v NO_PARASITICS=1 CORNER=SS sta -no_init -no_splash -exit scripts/clock_tree.tcl
+	! LEVEL=dtf_tile NETLIST=tests/cases/check_timing_tile.v NO_PARASITICS=1 CORNER=SS sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	mkdir -p $(SCRIPT_BUILD)/fourstate_bad
+	sed 's/\.rst_in_n *(rst_trig_n)/.rst_in_n  (1'"'"'b1)/' rtl/dtf_top.v > $(SCRIPT_BUILD)/fourstate_bad/dtf_top.v
+	! cmp -s rtl/dtf_top.v $(SCRIPT_BUILD)/fourstate_bad/dtf_top.v
+	! tests/fourstate/run_fourstate.sh $(SCRIPT_BUILD)/fourstate_bad $(SCRIPT_BUILD)/fourstate_bad/dtf_top.v \
+	  $(filter-out rtl/dtf_top.v,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
