@@ -25,11 +25,11 @@ built yet.
 | Throughput at full load | at most 432 cycles an event | 408 cycles | testbench `test=workload` |
 | Cells, tile | about 26,000 (limit 52,000) | 53,162 synthesized at `N_ENGINES` = 1 | run r3 |
 | Cells, top's own logic | about 16,000 (limit 32,000) | 10,641 synthesized | run r5 |
-| Idle power | at most 15% of full load | not measured | |
-| Quarter-load power | at most 40% of full load | not measured | |
-| Gated flip-flops | at least 92% | 93.2% in the tile, from the RTL's structure | not yet on the final netlist |
+| Idle power | at most 15% of full load | 0.9% in one tile (estimate: synthesized netlist, no parasitics, no clock tree) | scripts/power_ratio.tcl |
+| Quarter-load power | at most 40% of full load | not measured at the top (judged only there) | |
+| Gated flip-flops | at least 92% | 99.5% of all flip-flops (50,824 in the eight tiles), synthesized netlists of runs r3 and r5 | `make check-synth`; not yet on the final netlist |
 | Insertion delay and skew | at most 595 ps and 100 ps | not measured (no clock tree) | |
-| SLVT cells | at most 25% | 0% (synthesis maps LVT only) | run r3 |
+| SLVT cells | at most 25% | 0% of 447,854 cells, synthesized netlists of runs r3 and r5 | `make check-synth` |
 | Static IR drop | 1.5% per level | not measured | |
 | Layers | tile M5, top M7 | tile pins and straps on M5, top straps on M6 and M7 | floorplan check |
 
@@ -53,8 +53,9 @@ Open, each with its row in `signoff/pending`:
   `doc/verification.rst`.
 - Scan stitching, clock trees, routing, GDS, the tile's LEF and Liberty views,
   and every check that needs them (timing, power, IR drop, DRC, LVS).
-- The project's own measurement scripts are in `scripts/` but have no final
-  netlist to run on yet.
+- The project's own measurement scripts run on synthesized netlists and each
+  fails on its bad input (`make check-bad`); they have no final netlist with
+  parasitics to run on yet.
 
 ## Using it
 
@@ -71,6 +72,7 @@ Main targets:
     make synth-tile floorplan-tile pdn-tile place-tile   # tile, one database per stage in build/dtf_tile/
     make synth-top floorplan-top pdn-top place-top       # top, in build/dtf_top/
     make unit-engine unit-tile                           # unit benches against the model
+    make check-fourstate check-synth check-bad           # own measurement scripts
     signoff run signoff/dtf_top.toml --only lock,design,bench
 
 `build/` may be a link to a cache folder. A stage reruns when the content of its
