@@ -633,16 +633,26 @@ Event timeline
 At one engine a tile takes a pair every 4 cycles, and a full event (three
 positive tracks in every tile, 24 negative tracks) gives each engine 72 pairs,
 so the negative broadcast sends one negative every 12 cycles (288 cycles). The
-engine's latency is 70 cycles (seed 5, ring 4 x 13, finish 13). The repeat
-period at full load is the broadcast, the drain of the last pairs through the
-engine, window and keeper, the ``coll_done`` flags back along the spine, and
-the part of the merge's pops that does not overlap the next broadcast. The
-merge issues 64 pops, one a cycle; the next event's negatives start after 16
-of them, because no result of the next event can reach a keeper before about
-75 cycles after its first negative, by which time the last pop has reached
-the farthest tile. Each tile asserts that no result enters its keeper while
-the merge still owes it pops. The testbench's workload run measures 408 cycles
-an event against the 432 of the goal (5.6% margin).
+engine's latency is 88 cycles (seed 5, ring 4 x 17, finish 15). The next
+event's configuration and positive words go out when every tile has raised
+``coll_done``, which is when the merge starts, and take about 30 cycles with
+the SRAM reads. Its negatives may start while the merge is still popping,
+because no result of the new event can reach a keeper before about 93 cycles
+after its first negative, while the last of the merge's 64 pops reaches the
+farthest tile about 72 cycles after the first. The merge therefore reports its
+pops as done after 16 of them, and each tile asserts that no result enters its
+keeper while the merge still owes it pops.
+
+The repeat period at full load is then the configuration and positive words,
+the negative broadcast, the drain of the last pairs through the engine, window
+and keeper, and the ``coll_done`` flags back along the spine: about
+30 + 288 + 95 + 8 = 421 cycles. The testbench's workload run measures 424
+cycles an event against the 432 of the goal, a margin of 1.9%. That is under
+the 3% that the plan asks for, and the pops are no longer on the critical path,
+so a second merge keeper would not help. The margin can be recovered by sending
+the next event's positive words during the drain, which needs a held-track
+copy in the pair former and a ``coll_done`` that is not lowered by them; this
+is open.
 
 Reset lengths
 -------------

@@ -29,7 +29,7 @@ Unit benches
    * - ``make unit-engine``
      - every engine vector one pair every 4 cycles, again in random bursts,
        and a reset with pairs in flight; every result word and its arrival
-       70 cycles after the pair
+       88 cycles after the pair
    * - ``make unit-tile``
      - the tile with the real engine: collection answers exactly 4 cycles
        after each pop, ``coll_done``, the pairs that reach the engine, the

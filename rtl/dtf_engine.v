@@ -14,8 +14,8 @@ module dtf_engine (
   output        busy
 );
 
-  // Cycles from pair_valid to result_valid: seed 5, ring 4 x 13, finish 13.
-  localparam integer LATENCY = 70;
+  // Cycles from pair_valid to result_valid: seed 5, ring 4 x 17, finish 15.
+  localparam integer LATENCY = 88;
 
   wire        enter_valid;
   wire [47:0] enter_pos_track;

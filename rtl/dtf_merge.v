@@ -26,11 +26,11 @@ module dtf_merge (
 );
 
   // Dispatch puts its first negative on the bus five cycles after it sees
-  // popped_count change, and the tiles then take at least 75 cycles (spine,
-  // pin register, pair former, the engine's 70, window) to deliver its first
+  // popped_count change, and the tiles then take at least 93 cycles (spine,
+  // pin register, pair former, the engine's 88, window) to deliver its first
   // result to a keeper. The last pop reaches the far tile's keeper about 72
   // cycles after the first, so counting the pops as done after 16 of them
-  // leaves some 25 cycles of margin. The tile asserts that no result enters
+  // leaves some 40 cycles of margin. The tile asserts that no result enters
   // its keeper while pops are still owed.
   localparam POPPED_AT = 6'd16;
 

@@ -27,7 +27,7 @@ module dtf_seed (
   reg  [14:0] radius;
   reg  [15:0] half_angle;
   reg  [15:0] cosine;
-  reg  [15:0] arc_length;
+  reg  [31:0] radius_product;
 
   // Advance stage valid bits
   always @(posedge clk) begin
@@ -81,19 +81,20 @@ module dtf_seed (
   end
 
   // Scale the reference radius
-  wire signed [31:0] radius_product = $signed({1'b0, radius}) * $signed(cosine);
-  wire signed [31:0] radius_biased = radius_product + 32'sd8192;
+  // The product is registered whole and rounded on the way into the ring,
+  // because a multiply, a rounding and a clamp do not fit in one cycle.
+  always @(posedge clk) begin
+    if (seed_valid[2]) begin
+      radius_product <= $signed({1'b0, radius}) * $signed(cosine);
+    end
+  end
+
+  wire signed [31:0] radius_biased = $signed(radius_product) + 32'sd8192;
   wire               radius_tie = (radius_biased[13:0] == 14'd0);
   wire signed [17:0] radius_round = {radius_biased[31:15], radius_biased[14] & ~radius_tie};
   wire               radius_high = ~radius_round[17] & (radius_round[16:15] != 2'b00);
   wire               radius_low = radius_round[17] & (radius_round[16:15] != 2'b11);
-  wire        [15:0] arc_length_next = radius_high ? 16'h7fff : (radius_low ? 16'h8000 : radius_round[15:0]);
-
-  always @(posedge clk) begin
-    if (seed_valid[2]) begin
-      arc_length <= arc_length_next;
-    end
-  end
+  wire        [15:0] arc_length = radius_high ? 16'h7fff : (radius_low ? 16'h8000 : radius_round[15:0]);
 
   assign enter_valid = seed_valid[3];
   assign enter_pos_track = pos_track;

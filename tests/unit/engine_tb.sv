@@ -4,7 +4,7 @@
 
 module engine_tb;
 
-  localparam integer LATENCY = 70;
+  localparam integer LATENCY = 88;
   localparam integer MAX_CASES = 4096;
   localparam integer QUEUE_DEPTH = 64;
 

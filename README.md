@@ -22,7 +22,7 @@ built yet.
 |---|---|---|---|
 | Clock, setup at SS with 5% OCV | 1.0395 ns, slack >= 0 | tile -303 ps at placement (run r3); top +24 ps at placement (run r5) | runs/README.rst |
 | Hold at SS and FF | slack >= 0 | not measured (no clock tree) | |
-| Throughput at full load | at most 432 cycles an event | 408 cycles | testbench `test=workload` |
+| Throughput at full load | at most 432 cycles an event | 424 cycles (1.9% margin, under the plan's 3%) | testbench `test=workload` |
 | Cells, tile | about 26,000 (limit 52,000) | 53,162 synthesized at `N_ENGINES` = 1 | run r3 |
 | Cells, top's own logic | about 16,000 (limit 32,000) | 10,641 synthesized | run r5 |
 | Idle power | at most 15% of full load | 0.9% in one tile (estimate: synthesized netlist, no parasitics, no clock tree) | scripts/power_ratio.tcl |
