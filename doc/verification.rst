@@ -99,8 +99,8 @@ The RTL holds concurrent assertions, which every simulation evaluates:
 Mutants
 -------
 
-``signoff run signoff/dtf_top.toml --only mutants`` passes its bars on the
-current bench. These mutants survived the last run:
+``signoff run signoff/dtf_top.toml --only mutants`` passed its bars on the
+bench of commit c2c577a. These mutants survived that run:
 
 .. list-table::
    :header-rows: 1
@@ -109,21 +109,28 @@ current bench. These mutants survived the last run:
      - Why it survives
    * - ``dtf_pair_former.v``: ``z0 <= z0_bound`` stuck at 1, tile 7, third
        held track
-     - no event holds a track above the z0 cut in that position
+     - no event held a track above the z0 cut in that position. The cuts run
+       now sends tracks exactly at and one beyond every bound in every held
+       position of every tile, and a replay of this mutant against it fails,
+       so it is caught; the whole check has not been rerun since.
    * - ``dtf_tile_ctrl.v``: clearing of ``negative_seen`` by configuration
        word 0 stuck at 0, tile 7
-     - no register write between events changes a result of tile 7
+     - still survives. The register run now follows every configuration
+       change with an event whose result changes if any one tile keeps the
+       old configuration, and that does not show it. A test for it is open.
    * - ``dtf_iter_ring.v``: one bit of the sine index rounding stuck at 1,
        tile 5
-     - no pair in tile 5 hits that rounding tie
+     - still survives. It changes a result only on an exact rounding tie that
+       the following reciprocal lookup does not absorb, about one pair in
+       several million, and no directed pair for it has been found yet.
    * - ``dtf_track_in.v``: ``write_valid`` stuck at 1 in the negative SRAM
        write request
-     - the stray write lands on an address that is written again before it
-       is read
+     - the extra write always rewrites the word that the SRAM already holds
+       at that address, since the write address and data change only when a
+       word is taken, and reads win over writes. It is not visible at the
+       ports.
    * - ``dtf_top.v`` and ``dtf_merge.v``: the merge's gate enable stuck at 1
      - a clock gate left open changes power only, which no port shows
-
-The first four need better tests. The last two are power-saving enables.
 
 Not run yet
 -----------

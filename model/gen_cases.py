@@ -524,6 +524,15 @@ def cuts(seed):
     run.send(tracks)
     run.wait_output()
 
+    # put every held position of every tile at each cut's bound and one step beyond
+    run.phase("edges")
+    cut = model.config(CURV_MAX=8000, Z0_MAX=300, QUAL_MIN=6)
+    run.write_config(cut)
+    run.settle()
+    for tracks in cut_edge_events(rng, cut):
+        run.send(tracks)
+    run.wait_output()
+
     # take the cut registers to their ends
     run.phase("extremes")
     for cfg in (model.config(CURV_MAX=0, DZ_MAX=0, Z0_MAX=0),
@@ -617,6 +626,99 @@ def window_around(tracks, cfg):
     return model.config(M_LO=m_lo, M_HI=m_hi, R_LO=r_lo, R_HI=r_hi)
 
 
+def with_fields(word, **fields):
+    track = model.unpack_track(word)
+    track.update(fields)
+    return model.track_word(track)
+
+
+def cut_track(rng, positive, cfg, **fields):
+    # Draw a track inside every cut of cfg, then apply the given fields
+    magnitude = rng.randint(150, min(cfg["CURV_MAX"], 9000))
+    track = model.unpack_track(physical_track(rng, positive, rng.randint(cfg["QUAL_MIN"], 15)))
+    track["curv"] = magnitude if positive else -magnitude
+    track["z0"] = rng.randint(-min(cfg["Z0_MAX"], 400), min(cfg["Z0_MAX"], 400))
+    track.update(fields)
+    return model.track_word(track)
+
+
+def cut_edge_events(rng, cfg):
+    # Fail every track of one charge by one cut, so that a held position or tile that lets it through shows
+    z0_max, curv_max, qual_min = cfg["Z0_MAX"], cfg["CURV_MAX"], cfg["QUAL_MIN"]
+    failures = [{"z0": z0_max + 1}, {"z0": -z0_max - 1}, {"qual": qual_min - 1}]
+    events = []
+    for failure in failures + [{"curv": curv_max + 1}]:
+        pos = [cut_track(rng, True, cfg, **failure) for index in range(MAX_TRACKS)]
+        events.append(pos + [cut_track(rng, False, cfg) for index in range(2)])
+    for failure in failures + [{"curv": -curv_max - 1}]:
+        pos = [cut_track(rng, True, cfg) for index in range(MAX_TRACKS)]
+        events.append(pos + [cut_track(rng, False, cfg, **failure) for index in range(MAX_TRACKS)])
+
+    # Pass one held position in every tile with each cut exactly at its bound
+    for rotation in range(3):
+        for sign in (1, -1):
+            pos = []
+            for index in range(MAX_TRACKS):
+                if index % 3 == rotation:
+                    pos.append(cut_track(rng, True, cfg, z0=sign * z0_max, curv=curv_max, qual=qual_min))
+                else:
+                    pos.append(cut_track(rng, True, cfg, qual=qual_min - 1))
+            neg = cut_track(rng, False, cfg, z0=-sign * z0_max, curv=-curv_max, qual=qual_min)
+            events.append(pos + [neg])
+    return events
+
+
+def pair_words(tracks, cfg):
+    # Give the result word of every pair that passes under cfg, by positive index
+    positives = [word for word in tracks if word >> 63 == 0][:MAX_TRACKS]
+    negatives = [word for word in tracks if word >> 63 == 1][:MAX_TRACKS]
+    words = [[] for index in range(MAX_TRACKS)]
+    for pos_index, track_pos in enumerate(positives):
+        track_a = model.unpack_track(track_pos)
+        for neg_index, track_neg in enumerate(negatives):
+            track_b = model.unpack_track(track_neg)
+            if not (model.track_cuts(track_a, cfg) and model.track_cuts(track_b, cfg) and model.pair_cut(track_a, track_b, cfg)):
+                continue
+            k, mass, radius, states = model.refit_pair(track_pos, track_neg, cfg)
+            if model.window(mass, radius, cfg):
+                words[pos_index].append(model.result_word(k, pos_index, neg_index, mass, radius))
+    return words
+
+
+def tile_event(words_by_tile):
+    # Keep the eight highest keys over the pairs that each tile gives
+    results = [word for tile, words in enumerate(words_by_tile) for index in range(3 * tile, 3 * tile + 3) for word in words[index]]
+    return sorted(results, key=model.sort_key, reverse=True)[:8]
+
+
+def stale_tiles(tracks, old, new):
+    # List the tiles whose stale configuration would change the result
+    words_old = pair_words(tracks, old)
+    words_new = pair_words(tracks, new)
+    fresh = tile_event([words_new] * 8)
+    if fresh != model.event(tracks, new, 0, 0)[1:]:
+        raise ValueError("the tile-by-tile event disagrees with the model")
+    return [stale for stale in range(8) if tile_event([words_old if tile == stale else words_new for tile in range(8)]) != fresh]
+
+
+def tile_telling_event(rng, old, new):
+    # Draw a full event in which a tile left on the old configuration changes the result, for every tile
+    for attempt in range(40):
+        axis = rng.randrange(65536)
+        pos = []
+        for index in range(MAX_TRACKS):
+            if index % 3 == attempt % 3:
+                pos.append(with_fields(jet_track(rng, True, axis, 400), curv=rng.randint(300, 1200), qual=15))
+            else:
+                pos.append(with_fields(physical_track(rng, True), curv=rng.randint(3000, 9000), qual=15))
+        neg = [with_fields(jet_track(rng, False, axis, 400), curv=-rng.randint(300, 1200), qual=15)]
+        neg += [with_fields(physical_track(rng, False), curv=-rng.randint(3000, 9000), qual=15) for index in range(MAX_TRACKS - 1)]
+        tracks = [word for pair in zip(pos, neg) for word in pair]
+        tiles = stale_tiles(tracks, old, new)
+        if len(tiles) == 8:
+            return tracks
+    raise ValueError("no event tells a stale tile apart")
+
 def telling_event(rng, first, second):
     # Draw a full event whose result tells the two configurations apart
     for attempt in range(200):
@@ -670,9 +772,10 @@ def registers(seed):
         model.config(CURV_MAX=6000, QUAL_MIN=9, R_REF=1024, M_LO=5, R_HI=20000),
     ]
     for cfg in settings:
+        tracks = tile_telling_event(rng, dict(run.registers), cfg)
         run.write_config(cfg)
         run.settle()
-        run.send(full_event(rng))
+        run.send(tracks)
         run.wait_output()
 
     # write while an event is in the tiles
