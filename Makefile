@@ -46,7 +46,7 @@ floorplan-tile: $(TILE_BUILD)/2_floorplan.odb
 pdn-tile: $(TILE_BUILD)/2_pdn.odb
 gplace-tile: $(TILE_BUILD)/3_1_gplace.odb
 place-tile: $(TILE_BUILD)/3_place.odb
-views-tile: $(TILE_BUILD)/dtf_tile.lef $(TILE_BUILD)/dtf_tile_SS.lib
+views-tile: $(TILE_BUILD)/dtf_tile.lef $(TILE_BUILD)/dtf_tile_SS.lib $(TILE_BUILD)/dtf_tile_TT.lib $(TILE_BUILD)/dtf_tile_FF.lib
 
 $(TILE_BUILD)/1_synth.stamp: FORCE $(TILE_RTL) flow/synth.tcl flow/srst_fold.v $(TILE_FLOW)
 	$(call stamp)
@@ -92,13 +92,17 @@ $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/3_place.stamp
 
 # The top reads the tile's abstract and SS timing view from its latest database
 TILE_VIEW_SOURCE ?= $(TILE_BUILD)/3_place.odb
-$(TILE_BUILD)/views.stamp: FORCE $(TILE_VIEW_SOURCE) $(TILE_SDC) flow/views.tcl $(TILE_FLOW)
+$(TILE_BUILD)/views.stamp: FORCE $(TILE_VIEW_SOURCE) constraints/dtf_tile_view.sdc flow/views.tcl $(TILE_FLOW)
 	$(call stamp,$(TILE_VIEW_SOURCE))
-$(TILE_BUILD)/dtf_tile.lef $(TILE_BUILD)/dtf_tile_SS.lib &: $(TILE_BUILD)/views.stamp
+# One session a corner, since a session with several corners gives every view the slow delays
+TILE_VIEW_SDC ?= constraints/dtf_tile_view.sdc
+$(TILE_BUILD)/dtf_tile.lef $(TILE_BUILD)/dtf_tile_SS.lib $(TILE_BUILD)/dtf_tile_TT.lib $(TILE_BUILD)/dtf_tile_FF.lib &: $(TILE_BUILD)/views.stamp
 	@echo "views: $(TILE_BUILD)"
-	@$(TILE_ENV) VIEW_SOURCE=$(TILE_VIEW_SOURCE) DTF_VIEW=1 $(OPENROAD_RUN) flow/views.tcl \
-	  > $(TILE_BUILD)/logs/views.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/views.log; exit 1; }
-	@grep "^views:" $(TILE_BUILD)/logs/views.log
+	@for corner in SS TT FF; do \
+	  $(TILE_ENV) SDC=$(TILE_VIEW_SDC) TIMING_CORNER=$$corner VIEW_SOURCE=$(TILE_VIEW_SOURCE) $(OPENROAD_RUN) flow/views.tcl \
+	    > $(TILE_BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	  grep "^views:" $(TILE_BUILD)/logs/views_$$corner.log; \
+	done
 
 clean-tile:
 	rm -rf $(TILE_BUILD)
@@ -113,7 +117,7 @@ TOP_RTL := $(addprefix rtl/,dtf_top.v dtf_track_in.v dtf_dispatch.v dtf_spine_st
 TOP_ENV = LEVEL=dtf_top BUILD=$(TOP_BUILD) THREADS=$(THREADS) \
   SDC=$(TOP_SDC) RTL_FILES="$(TOP_RTL)" BLOCK_VIEWS=$(TILE_BUILD)
 TOP_FLOW := flow/asap7.tcl flow/common.tcl flow/dtf_top.tcl
-TILE_VIEWS := $(TILE_BUILD)/dtf_tile.lef $(TILE_BUILD)/dtf_tile_SS.lib
+TILE_VIEWS := $(TILE_BUILD)/dtf_tile.lef $(TILE_BUILD)/dtf_tile_SS.lib $(TILE_BUILD)/dtf_tile_TT.lib $(TILE_BUILD)/dtf_tile_FF.lib
 
 .PHONY: synth-top floorplan-top pdn-top place-top
 synth-top: $(TOP_BUILD)/1_synth.v

@@ -59,13 +59,17 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_out
 # Scan chains, south edge
 # Chains 0 to 16 shift on clk_trig and chain 17 on clk_cfg. Their ports are cut in
 # function mode, because scan_en selects the functional leg of every scan flop and the
-# chains carry nothing.
+# chains carry nothing. Their half-cycle delays only give every port a budget.
 set trig_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]}]
 set trig_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]}]
-set_input_delay {*}$trig_outside 0 $trig_scan_in
-set_output_delay {*}$trig_outside 0 $trig_scan_out
-set_input_delay {*}$cfg_outside 0 [get_ports {scan_in[17]}]
-set_output_delay {*}$cfg_outside 0 [get_ports {scan_out[17]}]
+set_input_delay {*}$trig_outside -max 500 $trig_scan_in
+set_input_delay {*}$trig_outside -min 0 $trig_scan_in
+set_output_delay {*}$trig_outside -max 500 $trig_scan_out
+set_output_delay {*}$trig_outside -min 0 $trig_scan_out
+set_input_delay {*}$cfg_outside -max 500 [get_ports {scan_in[17]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[17]}]
+set_output_delay {*}$cfg_outside -max 500 [get_ports {scan_out[17]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[17]}]
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 

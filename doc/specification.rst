@@ -619,12 +619,14 @@ eight sine tables working every cycle), the finish 9,600 and the seed 1,500,
 plus the table ROMs. One engine is therefore the value nearest the planned
 26,000 cells. The tile is about twice the plan, and stays inside the size
 check's ceiling of 1.5 times the specification's limit of 52,000 cells. The
-top's own logic is 10,836 cells against its estimate of 16,000, so the whole
-block is about 8 x 53,000 + 11,000 = 436,000 cells.
+top's own logic is 10,641 cells against its estimate of 16,000. Registering
+every product whole before its rounding (run r6) took the one-engine tile to
+57,215 cells, still inside the ceiling, so the whole block is about
+8 x 57,000 + 11,000 = 469,000 cells.
 
 The tile core is sized for 58% starting utilization from the synthesized area.
-With one engine (6,927 um2 of cells) the core is about 10,900 um2, near
-125 x 88 um. Two rows of four tiles with channels of 4 um, a spine of about
+With one engine (7,545 um2 of cells in run r6) the core is 131.7 x 98.8 um.
+Two rows of four tiles with channels of 4 um, a spine of about
 12 um and the SRAM column at the west end set the die.
 
 Event timeline

@@ -26,8 +26,9 @@ proc read_physical {} {
 # Read the setup corner's timing views
 proc read_timing {} {
   global synth_vts macros blocks
+  set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "SS"}]
   foreach vt $synth_vts {
-    foreach lib [platform_libs $vt SS] {
+    foreach lib [platform_libs $vt $corner] {
       read_liberty $lib
     }
   }

@@ -75,9 +75,35 @@ something.
      - not routed
      - 14,682 instances
      - 82.2% with macros
+   * - r6
+     - tile, E = 1
+     - 7681e45
+     - placement
+     - -76
+     - -0.77
+     - not timed
+     - 0
+     - not routed
+     - 58,549 instances (57,215 synthesized)
+     - 7,545 (58.3% utilization)
+   * - r7
+     - top
+     - against r6's views
+     - placement
+     - +28
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 14,838 instances
+     - 82.6% with macros
 
 Records:
 
 - `r1 and r2, first synthesis and placement of the tile <r1_r2_tile_first.rst>`_
 - `r3, the tile with one engine <r3_tile_one_engine.rst>`_
 - `r4 and r5, first placement of the top <r4_r5_top_first.rst>`_
+- `r6, the tile with every product registered whole <r6_tile_split_products.rst>`_
+
+Run r7 repeats r5 against the views of run r6's tile, with the tile's SS, TT and FF
+views each written in a session of its own; it decided nothing new.

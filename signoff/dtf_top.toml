@@ -44,6 +44,18 @@ name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
+# Scan ports in function mode, where scan_en holds every scan mux on its
+# functional leg; the SDC gives them half-cycle delays and cuts their paths
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
 # Hardened tile, placed eight times
 [[macro]]
 name = "dtf_tile"

@@ -9,21 +9,21 @@ is built as two levels: the refit tile `dtf_tile`, hardened once and placed eigh
 times, and the top `dtf_top` with three SRAMs, the event control, the merge and the
 ports.
 
-![Placed top with its eight tiles and three SRAMs (run r5)](runs/top_place.png)
+![Placed top with its eight tiles and three SRAMs (run r7)](runs/top_place.png)
 
 The design is **not signed off**. The RTL is complete at full size and passes its
-testbench against the bit-exact model; both levels are placed, with timing still
-open in the engine's multiplier stages. Clock trees, routing and GDS have not been
+testbench against the bit-exact model; both levels are placed; the tile is 76 ps short
+of the cycle at placement and the top meets it. Clock trees, routing and GDS have not been
 built yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.0395 ns, slack >= 0 | tile -303 ps at placement (run r3); top +24 ps at placement (run r5) | runs/README.rst |
+| Clock, setup at SS with 5% OCV | 1.0395 ns, slack >= 0 | tile -76 ps at placement (run r6); top +28 ps at placement (run r7) | runs/README.rst |
 | Hold at SS and FF | slack >= 0 | not measured (no clock tree) | |
 | Throughput at full load | at most 432 cycles an event | 424 cycles (1.9% margin, under the plan's 3%) | testbench `test=workload` |
-| Cells, tile | about 26,000 (limit 52,000) | 53,162 synthesized at `N_ENGINES` = 1 | run r3 |
+| Cells, tile | about 26,000 (limit 52,000) | 57,215 synthesized at `N_ENGINES` = 1, inside the size check's 78,000 but 10% over the limit's figure | run r6 |
 | Cells, top's own logic | about 16,000 (limit 32,000) | 10,641 synthesized | run r5 |
 | Idle power | at most 15% of full load | 0.9% in one tile (estimate: synthesized netlist, no parasitics, no clock tree) | scripts/power_ratio.tcl |
 | Quarter-load power | at most 40% of full load | not measured at the top (judged only there) | |
@@ -45,9 +45,13 @@ placement scripts for both levels; the floorplan and scan check and its bad inpu
 
 Open, each with its row in `signoff/pending`:
 
-- Setup timing of the engine: every failing path is a 16 x 16 multiply with its
-  rounding in one ring or finish stage. The multiplier stages need a second
-  pipeline stage or faster mapping.
+- Setup timing of the tile: -76 ps at placement (run r6), on bare 16 x 16
+  multiplies into their product registers. SLVT cells on the multiplier cones
+  are the next step.
+- Throughput margin: 424 cycles an event against 432 is 1.9%, under the plan's
+  3%.
+- The tile is about twice its 26,000-cell estimate and 10% over the 52,000 of
+  the specification's limit (the size check allows 78,000).
 - Mutants: the check passes its bars at the top; six mutants survive (two of
   them clock-gate enables, which no port shows) and are listed in
   `doc/verification.rst`.
