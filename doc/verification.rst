@@ -99,38 +99,44 @@ The RTL holds concurrent assertions, which every simulation evaluates:
 Mutants
 -------
 
-``signoff run signoff/dtf_top.toml --only mutants`` passed its bars on the
-bench of commit c2c577a. These mutants survived that run:
+``signoff run signoff/dtf_top.toml --only mutants`` passes its bars (both
+items) on the RTL of commit 7681e45 with the bench of commit 72e9fa8. The
+better cut tests of that commit caught the earlier survivor in the positive
+z0 cut of tile 7. These mutants survive:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why it survives
-   * - ``dtf_pair_former.v``: ``z0 <= z0_bound`` stuck at 1, tile 7, third
-       held track
-     - no event held a track above the z0 cut in that position. The cuts run
-       now sends tracks exactly at and one beyond every bound in every held
-       position of every tile, and a replay of this mutant against it fails,
-       so it is caught; the whole check has not been rerun since.
-   * - ``dtf_tile_ctrl.v``: clearing of ``negative_seen`` by configuration
-       word 0 stuck at 0, tile 7
-     - still survives. The register run now follows every configuration
-       change with an event whose result changes if any one tile keeps the
-       old configuration, and that does not show it. A test for it is open.
    * - ``dtf_iter_ring.v``: one bit of the sine index rounding stuck at 1,
        tile 5
-     - still survives. It changes a result only on an exact rounding tie that
-       the following reciprocal lookup does not absorb, about one pair in
-       several million, and no directed pair for it has been found yet.
+     - It changes a result only on an exact rounding tie that the following
+       reciprocal lookup does not absorb, about one pair in several million,
+       and no directed pair for it has been found yet. A test is open.
+   * - ``dtf_finish.v``: an operand register of the curvature magnitude
+       loading while its slot is empty, tile 4
+     - The operand is loaded again before it is used, so only power changes.
+       The RTL assertion that operands hold still in an empty slot catches it
+       in every simulation, but the mutants check runs without assertions.
+   * - ``dtf_cfg_sync.v``: the held acknowledge of the crossing stuck at 0
+     - The acknowledge becomes a one-cycle pulse. The ``clk_cfg`` side may
+       miss it, and the ``clk_trig`` side then loads the same snapshot again
+       until it is seen, so the shadow is the same. The ports show only a
+       later acknowledge, within the bench's timing rule.
    * - ``dtf_track_in.v``: ``write_valid`` stuck at 1 in the negative SRAM
        write request
-     - the extra write always rewrites the word that the SRAM already holds
+     - The extra write always rewrites the word that the SRAM already holds
        at that address, since the write address and data change only when a
        word is taken, and reads win over writes. It is not visible at the
        ports.
    * - ``dtf_top.v`` and ``dtf_merge.v``: the merge's gate enable stuck at 1
-     - a clock gate left open changes power only, which no port shows
+       (two mutants)
+     - A clock gate left open changes power only, which no port shows.
+
+An earlier draw also left the clearing of ``negative_seen`` by configuration
+word 0 in tile 7 alive; it is not in this draw, and whether the new register
+tests catch it has not been checked.
 
 Not run yet
 -----------
