@@ -198,7 +198,7 @@ Findings from implementation
      - One engine per tile. The next event's negatives start after 16 of the
        64 pops, because the engine's latency keeps its first result out of a
        keeper until after the last pop; each tile asserts it.
-     - ``FIGURE cycles_per_event`` of ``test=workload`` (424); RTL assertion
+     - ``FIGURE cycles_per_event`` of ``test=workload`` (416); RTL assertion
        ``keeper_emptied_first`` in every run
    * - I2
      - A register write made during a ``clk_trig`` reset reached events late:

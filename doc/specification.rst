@@ -441,7 +441,7 @@ stated otherwise:
    the configuration shadow taken in the cycle before word 0;
 #. the event's positive tracks in index order, track p with ``dist_sel``
    raised for tile p / 3 (integer division) only;
-#. once the merge of the previous event has emptied every keeper, the
+#. once the merge of the previous event has counted its pops as done, the
    negative tracks in index order, one every 12 / E cycles;
 #. the end-of-event word.
 
@@ -634,7 +634,8 @@ Event timeline
 
 At one engine a tile takes a pair every 4 cycles, and a full event (three
 positive tracks in every tile, 24 negative tracks) gives each engine 72 pairs,
-so the negative broadcast sends one negative every 12 cycles (288 cycles). The
+so the negative broadcast sends one negative every 12 cycles (23 intervals,
+276 cycles, from the first negative to the last). The
 engine's latency is 88 cycles (seed 5, ring 4 x 17, finish 15). The next
 event's configuration and positive words go out when every tile has raised
 ``coll_done``, which is when the merge starts, and take about 30 cycles with
@@ -645,16 +646,70 @@ farthest tile about 72 cycles after the first. The merge therefore reports its
 pops as done after 16 of them, and each tile asserts that no result enters its
 keeper while the merge still owes it pops.
 
-The repeat period at full load is then the configuration and positive words,
-the negative broadcast, the drain of the last pairs through the engine, window
-and keeper, and the ``coll_done`` flags back along the spine: about
-30 + 288 + 95 + 8 = 421 cycles. The testbench's workload run measures 424
-cycles an event against the 432 of the goal, a margin of 1.9%. That is under
-the 3% that the plan asks for, and the pops are no longer on the critical path,
-so a second merge keeper would not help. The margin can be recovered by sending
-the next event's positive words during the drain, which needs a held-track
-copy in the pair former and a ``coll_done`` that is not lowered by them; this
-is open.
+The repeat period at full load is the chain of steps below, counted from the
+cycle N in which the first negative track of an event stands in the dispatch
+output register. Dispatch reads the first positive and the first negative
+track in the cycle in which it starts an event, and reads each later negative
+ahead of its interval, so the first negative follows the last positive
+directly. The done detector also wakes dispatch one cycle before it counts
+the event as done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - last negative track in the dispatch register
+     - N + 23 x 12 / E
+   * - last negative track at the pins of the farthest column
+     - plus 4 (one spine stage a column)
+   * - every tile's ``coll_done`` high at its pins
+     - plus D, the tile's drain after its last negative track
+   * - the top counts the event as done
+     - plus 5 (four spine stages back, one detector cycle)
+   * - next event's configuration word 0 on the bus, merge starts its pops
+     - plus 1
+   * - configuration word 1, then positive tracks 0 to 23
+     - plus 1, then plus 3 to plus 26
+   * - next event's first negative track
+     - plus 27
+
+The period is therefore 23 x 12 / E + D + 37 cycles. The merge is off this
+path: it counts its pops as done 17 cycles after it starts, ten cycles before
+dispatch needs that count, and it has written the result slot 88 cycles after
+it starts, well before the next event is done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_ENGINES``
+     - 12 / E
+     - D
+     - Period
+     - Margin to 432
+   * - 1
+     - 12
+     - 103
+     - 416
+     - 3.7%
+   * - 2
+     - 6
+     - about 99
+     - about 274
+     - about 37%
+   * - 3
+     - 4
+     - about 97
+     - about 226
+     - about 48%
+
+At one engine D was measured with the tile's RTL, and the testbench's workload
+run measures 416 cycles an event. D at two and three engines is estimated: the
+three pairs of the last negative track enter the engines about 4 and 6 cycles
+sooner than at one engine. The margin at the chosen ``N_ENGINES`` = 1 is over
+the 3% that the plan asks for, so the merge keeps one keeper. A second keeper
+would not help in any case, because the pops overlap the next event's
+broadcast.
 
 Reset lengths
 -------------
@@ -691,3 +746,9 @@ configuration crossing recovers from either reset in any cycle of a transfer:
 The testbench's ``test=resets`` and ``test=cfg_resets`` runs apply each reset
 at its minimum length, alone and together, from a random start, in
 mid-traffic, and in each cycle of a register-port transfer and of the crossing.
+
+After power-up both resets must be applied, and ``rst_cfg_n`` must fall before
+``rst_trig_n`` rises. Until its own reset has acted, the ``clk_cfg`` side can
+hold any state, including a raised request with an arbitrary snapshot. The
+``clk_trig`` side ignores requests while ``rst_cfg_n`` is low, so it then loads
+nothing until the ``clk_cfg`` side has been reset and has sent the reset values.

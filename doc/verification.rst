@@ -100,9 +100,9 @@ Mutants
 -------
 
 ``signoff run signoff/dtf_top.toml --only mutants`` passes its bars (both
-items) on the RTL of commit 7681e45 with the bench of commit 72e9fa8. The
-better cut tests of that commit caught the earlier survivor in the positive
-z0 cut of tile 7. These mutants survive:
+items) on the RTL with the read-ahead dispatch (the commit that brought 416
+cycles an event) and the bench of commit 72e9fa8, in 1,040 s at four threads.
+These mutants of that draw survive:
 
 .. list-table::
    :header-rows: 1
@@ -114,16 +114,16 @@ z0 cut of tile 7. These mutants survive:
      - It changes a result only on an exact rounding tie that the following
        reciprocal lookup does not absorb, about one pair in several million,
        and no directed pair for it has been found yet. A test is open.
-   * - ``dtf_finish.v``: an operand register of the curvature magnitude
-       loading while its slot is empty, tile 4
-     - The operand is loaded again before it is used, so only power changes.
-       The RTL assertion that operands hold still in an empty slot catches it
-       in every simulation, but the mutants check runs without assertions.
-   * - ``dtf_cfg_sync.v``: the held acknowledge of the crossing stuck at 0
-     - The acknowledge becomes a one-cycle pulse. The ``clk_cfg`` side may
-       miss it, and the ``clk_trig`` side then loads the same snapshot again
-       until it is seen, so the shadow is the same. The ports show only a
-       later acknowledge, within the bench's timing rule.
+   * - ``dtf_tile_ctrl.v``: the configuration word 0 branch never taken,
+       tile 7 (``held_count``, ``negative_seen`` and ``end_seen`` are then
+       not cleared at the start of an event)
+     - Not yet explained. The same mutant survived an earlier draw, and no
+       test that catches it has been written. Open.
+   * - ``dtf_dispatch.v``: the ``IDLE`` case match stuck at 1 in the logic of
+       ``neg_issued``
+     - The ``IDLE`` branch loads ``neg_issued`` only while ``startable`` is
+       high, and ``startable`` is low in every other state, because the event
+       that dispatch is handling is not yet done. The mutant is equivalent.
    * - ``dtf_track_in.v``: ``write_valid`` stuck at 1 in the negative SRAM
        write request
      - The extra write always rewrites the word that the SRAM already holds
@@ -134,9 +134,11 @@ z0 cut of tile 7. These mutants survive:
        (two mutants)
      - A clock gate left open changes power only, which no port shows.
 
-An earlier draw also left the clearing of ``negative_seen`` by configuration
-word 0 in tile 7 alive; it is not in this draw, and whether the new register
-tests catch it has not been checked.
+Earlier draws (RTL of commit 7681e45) also left alive an operand register of
+the finish's curvature magnitude loading in an empty slot (power only, caught
+by the operand assertion, which the mutants check does not run) and the held
+acknowledge of the crossing stuck at 0 (a one-cycle acknowledge that the
+``clk_trig`` side repeats until it is seen). They are not in this draw.
 
 Not run yet
 -----------

@@ -8,6 +8,7 @@ module dtf_dispatch #(
   input  wire        scan_en,
   input  wire [3:0]  closed_count,
   input  wire [3:0]  done_count,
+  input  wire        done_next,
   input  wire [3:0]  popped_count,
   output reg  [3:0]  started_count,
   input  wire        shadow_valid,
@@ -34,6 +35,10 @@ module dtf_dispatch #(
 
   localparam INTERVAL = 12 / N_ENGINES;
 
+  // A negative is read this many cycles into its interval, so that it is in
+  // neg_hold when the next interval starts (three SRAM cycles, one hold cycle).
+  localparam READ_AHEAD = INTERVAL - 4;
+
   localparam IDLE          = 3'd0;
   localparam CONFIG        = 3'd1;
   localparam POSITIVE      = 3'd2;
@@ -58,26 +63,39 @@ module dtf_dispatch #(
   reg  [7:0]  tile_select;
   reg  [1:0]  tile_third;
   reg  [63:0] word1_hold;
+  reg  [63:0] neg_hold;
   wire        dispatch_clk;
   wire        startable;
+  wire        start_read;
+  wire        negative_slot;
+  wire        positives_done;
 
   assign slot = started_count[2:0];
 
   // Next event ready and tiles free
   assign startable = (closed_count != started_count) & (done_count == started_count) & shadow_valid;
 
-  // Track reads
-  assign pos_read_request = ((state == CONFIG) | (state == POSITIVE)) & (pos_issued != pos_total);
-  assign pos_read_address = {event_index[2:0], pos_issued};
-  assign neg_read_request = (state == NEGATIVE) & (neg_issued != neg_total) & (interval_count == 4'd0);
-  assign neg_read_address = {event_index[2:0], neg_issued};
+  // Read the first positive and the first negative in the start cycle
+  assign start_read = gate_enable & (state == IDLE) & startable & (slot_pos_count != 5'd0) & (slot_neg_count != 5'd0);
 
-  // Clock gate enable
+  // Track reads
+  assign pos_read_request = start_read | (((state == CONFIG) | (state == POSITIVE)) & (pos_issued != pos_total));
+  assign pos_read_address = (state == IDLE) ? {started_count[2:0], 5'd0} : {event_index[2:0], pos_issued};
+  assign neg_read_request = start_read | ((state == NEGATIVE) & (neg_issued != neg_total) & (interval_count == READ_AHEAD));
+  assign neg_read_address = (state == IDLE) ? {started_count[2:0], 5'd0} : {event_index[2:0], neg_issued};
+
+  // Negatives leave from neg_hold at the start of each interval
+  assign negative_slot = (state == NEGATIVE) & (interval_count == 4'd0) & (neg_sent != neg_total);
+
+  // The last positive is on the bus now or was already
+  assign positives_done = (pos_sent == pos_total) | (pos_read_valid & (pos_sent + 5'd1 == pos_total));
+
+  // Clock gate enable, woken by the done detector a cycle ahead of done_count
   always @(posedge clk) begin
     if (!rst_n) begin
       gate_enable <= 1'b1;
     end else begin
-      gate_enable <= startable | (state != IDLE);
+      gate_enable <= startable | done_next | (state != IDLE);
     end
   end
 
@@ -122,9 +140,9 @@ module dtf_dispatch #(
               pos_total <= slot_pos_count;
               neg_total <= slot_neg_count;
             end
-            pos_issued <= 5'd0;
+            pos_issued <= {4'd0, start_read};
             pos_sent <= 5'd0;
-            neg_issued <= 5'd0;
+            neg_issued <= {4'd0, start_read};
             neg_sent <= 5'd0;
             tile_select <= 8'd1;
             tile_third <= 2'd0;
@@ -153,14 +171,19 @@ module dtf_dispatch #(
               tile_third <= tile_third + 2'd1;
             end
           end
-          if (pos_sent == pos_total) begin
-            state <= NEGATIVE_WAIT;
+          // Start negatives once the previous merge has counted its pops as done
+          if (positives_done) begin
+            interval_count <= 4'd0;
+            if (popped_count == event_index) begin
+              state <= NEGATIVE;
+            end else begin
+              state <= NEGATIVE_WAIT;
+            end
           end
         end
         NEGATIVE_WAIT: begin
           dist_valid <= 1'b0;
           dist_sel <= 8'd0;
-          // Start negatives only after the last pop of the previous merge
           if (popped_count == event_index) begin
             state <= NEGATIVE;
             interval_count <= 4'd0;
@@ -176,14 +199,14 @@ module dtf_dispatch #(
           if (neg_read_request) begin
             neg_issued <= neg_issued + 5'd1;
           end
-          if (neg_read_valid) begin
+          if (negative_slot) begin
             neg_sent <= neg_sent + 5'd1;
           end
-          if ((neg_sent == neg_total) & ~neg_read_valid) begin
+          if (neg_sent == neg_total) begin
             state <= FINISH;
             dist_valid <= 1'b1;
           end else begin
-            dist_valid <= neg_read_valid;
+            dist_valid <= negative_slot;
           end
         end
         FINISH: begin
@@ -195,6 +218,13 @@ module dtf_dispatch #(
           dist_valid <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // Hold the negative read ahead of its interval
+  always @(posedge dispatch_clk) begin
+    if (neg_read_valid) begin
+      neg_hold <= neg_read_data;
     end
   end
 
@@ -218,14 +248,14 @@ module dtf_dispatch #(
         dist_data <= pos_read_data;
       end
       NEGATIVE: begin
-        if ((neg_sent == neg_total) & ~neg_read_valid) begin
+        if (neg_sent == neg_total) begin
           dist_kind <= KIND_END;
           dist_index <= 5'd0;
           dist_data <= 64'd0;
         end else begin
           dist_kind <= KIND_NEGATIVE;
           dist_index <= neg_sent;
-          dist_data <= neg_read_data;
+          dist_data <= neg_hold;
         end
       end
       default: begin

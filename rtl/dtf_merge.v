@@ -10,6 +10,7 @@ module dtf_merge (
   output wire [7:0]  coll_pop,
   input  wire [3:0]  started_count,
   output reg  [3:0]  done_count,
+  output wire        done_next,
   output reg  [3:0]  popped_count,
   output wire [3:0]  merged_count,
   output wire [2:0]  slot,
@@ -25,13 +26,14 @@ module dtf_merge (
   output reg         gate_enable
 );
 
-  // Dispatch puts its first negative on the bus five cycles after it sees
-  // popped_count change, and the tiles then take at least 93 cycles (spine,
-  // pin register, pair former, the engine's 88, window) to deliver its first
-  // result to a keeper. The last pop reaches the far tile's keeper about 72
-  // cycles after the first, so counting the pops as done after 16 of them
-  // leaves some 40 cycles of margin. The tile asserts that no result enters
-  // its keeper while pops are still owed.
+  // Dispatch puts its first negative on the bus two cycles after it sees
+  // popped_count change (it holds that track already), and the tiles then
+  // take at least 93 cycles (spine, pin register, pair former, the engine's
+  // 88, window) to deliver its first result to a keeper. The last pop reaches
+  // the far tile's keeper about 52 cycles after popped_count changes, so
+  // counting the pops as done after 16 of them leaves some 45 cycles of
+  // margin. The tile asserts that no result enters its keeper while pops are
+  // still owed.
   localparam POPPED_AT = 6'd16;
 
   // The answer to pop a, issued in cycle b + a, reaches the input register in
@@ -76,6 +78,7 @@ module dtf_merge (
   // Done detector: every tile seen low since word 0, then all high
   assign all_done = (&seen_low) & (&coll_done);
   assign fire = armed & all_done;
+  assign done_next = fire;
 
   always @(posedge clk) begin
     if (!rst_n) begin

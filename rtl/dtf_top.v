@@ -43,6 +43,7 @@ module dtf_top #(
   wire [3:0]  closed_count;
   wire [3:0]  started_count;
   wire [3:0]  done_count;
+  wire        done_next;
   wire [3:0]  popped_count;
   wire [3:0]  merged_count;
   wire [3:0]  sent_count;
@@ -215,6 +216,7 @@ module dtf_top #(
     .scan_en          (scan_en),
     .closed_count     (closed_count),
     .done_count       (done_count),
+    .done_next        (done_next),
     .popped_count     (popped_count),
     .started_count    (started_count),
     .shadow_valid     (shadow_valid),
@@ -434,6 +436,7 @@ module dtf_top #(
     .coll_pop          (spine_coll_pop[0]),
     .started_count     (started_count),
     .done_count        (done_count),
+    .done_next         (done_next),
     .popped_count      (popped_count),
     .merged_count      (merged_count),
     .slot              (merge_slot),

@@ -22,7 +22,7 @@ built yet.
 |---|---|---|---|
 | Clock, setup at SS with 5% OCV | 1.0395 ns, slack >= 0 | tile -76 ps at placement (run r6); top +28 ps at placement (run r7) | runs/README.rst |
 | Hold at SS and FF | slack >= 0 | not measured (no clock tree) | |
-| Throughput at full load | at most 432 cycles an event | 424 cycles (1.9% margin, under the plan's 3%) | testbench `test=workload` |
+| Throughput at full load | at most 432 cycles an event | 416 cycles (3.7% margin) | testbench `test=workload` |
 | Cells, tile | about 26,000 (limit 52,000) | 57,215 synthesized at `N_ENGINES` = 1, inside the size check's 78,000 but 10% over the limit's figure | run r6 |
 | Cells, top's own logic | about 16,000 (limit 32,000) | 10,641 synthesized | run r5 |
 | Idle power | at most 15% of full load | 0.9% in one tile (estimate: synthesized netlist, no parasitics, no clock tree) | scripts/power_ratio.tcl |
@@ -48,13 +48,11 @@ Open, each with its row in `signoff/pending`:
 - Setup timing of the tile: -76 ps at placement (run r6), on bare 16 x 16
   multiplies into their product registers. SLVT cells on the multiplier cones
   are the next step.
-- Throughput margin: 424 cycles an event against 432 is 1.9%, under the plan's
-  3%.
 - The tile is about twice its 26,000-cell estimate and 10% over the 52,000 of
   the specification's limit (the size check allows 78,000).
 - Mutants: the check passes its bars at the top; six mutants survive (two of
-  them clock-gate enables, which no port shows) and are listed in
-  `doc/verification.rst`.
+  them clock-gate enables, which no port shows, one equivalent, one not yet
+  explained) and are listed in `doc/verification.rst`.
 - Scan stitching, clock trees, routing, GDS, the tile's LEF and Liberty views,
   and every check that needs them (timing, power, IR drop, DRC, LVS).
 - The project's own measurement scripts run on synthesized netlists and each
