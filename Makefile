@@ -5,7 +5,7 @@
 # Both levels:           place
 # Clean:                 clean-tile clean-top
 #
-# Checks:                check-floorplan-tile check-floorplan-fault unit-engine unit-tile
+# Checks:                check-floorplan-tile check-floorplan-fault unit-engine unit-tile coverage
 #
 # Variables: THREADS (default 4), TILE_BUILD, TOP_BUILD, TILE_SDC, TOP_SDC.
 # N_ENGINES is the RTL's own default: a hardened tile takes no parameter override.
@@ -178,6 +178,14 @@ check-floorplan-fault: $(TILE_CHECK_ODB)
 	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl > $(TILE_BUILD)/faults/moved_pin.log 2>&1
 	grep '^FAIL pins' $(TILE_BUILD)/faults/moved_pin.log
 
+# Line and branch coverage of the RTL over the testbench's runs
+COVERAGE_BUILD ?= build/coverage
+COVERAGE_DESIGN ?= design.json
+
+.PHONY: coverage
+coverage:
+	python3 scripts/coverage.py --design $(COVERAGE_DESIGN) --out $(COVERAGE_BUILD) --jobs $(THREADS)
+
 unit-engine:
 	tests/unit/run_engine.sh
 
@@ -212,3 +220,6 @@ check-bad:
 	! cmp -s rtl/dtf_top.v $(SCRIPT_BUILD)/fourstate_bad/dtf_top.v
 	! tests/fourstate/run_fourstate.sh $(SCRIPT_BUILD)/fourstate_bad $(SCRIPT_BUILD)/fourstate_bad/dtf_top.v \
 	  $(filter-out rtl/dtf_top.v,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+	! python3 scripts/coverage.py --out $(SCRIPT_BUILD)/coverage_bad --jobs $(THREADS) --runs +test=quarter \
+	  > $(SCRIPT_BUILD)/coverage_bad.log 2>&1
+	grep '^coverage: FAIL, lines' $(SCRIPT_BUILD)/coverage_bad.log

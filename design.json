@@ -67,7 +67,8 @@
       "+test=cuts",
       "+test=regs",
       "+test=resets",
-      "+test=cfg_resets"
+      "+test=cfg_resets",
+      "+test=tables"
     ],
     "files": [
       "tb/dtf_tb.sv"

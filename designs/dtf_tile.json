@@ -35,7 +35,8 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tables"
     ],
     "files": [
       "rtl/dtf_top.v",

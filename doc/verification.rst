@@ -74,6 +74,10 @@ makes no progress.
    * - ``test=cfg_resets``
      - ``rst_cfg_n`` alone in mid-traffic and in each cycle of a register
        transfer, and an access in the first cycle after it ends
+   * - ``test=tables``
+     - every entry of the pT reciprocal and dip secant tables, then single
+       pairs that push a chord point above +32767, the pair pT key above
+       65535 or the opening term below zero
 
 The testbench also checks the port protocols: no transfer while a reset holds
 a port, data held while stalled, ``res_last`` where the header's pair count
@@ -140,10 +144,72 @@ by the operand assertion, which the mutants check does not run) and the held
 acknowledge of the crossing stuck at 0 (a one-cycle acknowledge that the
 ``clk_trig`` side repeats until it is seen). They are not in this draw.
 
+Coverage
+--------
+
+``make coverage`` builds the testbench with Verilator's line coverage, runs
+every run that ``design.json`` lists, and prints the lines and branches reached
+in each module and in total. The instances of a module count as one. It fails
+when a run fails or when either total is below 90%. ``COVERAGE_DESIGN=designs/dtf_tile.json``
+measures the tile's own modules over the tile's runs. The sign-off count
+(``signoff run signoff/dtf_top.toml --only coverage``) agrees, except that it
+also leaves out the ``default`` arms of the ``dtf_cfg_sync`` and ``dtf_merge``
+state machines, which Verilator removes. The table gives the sign-off count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs
+     - Lines
+     - Branches
+   * - ``dtf_top``
+     - all ten
+     - 99.5% (1,702 of 1,710)
+     - 98.9% (1,158 of 1,171)
+   * - ``dtf_tile``
+     - ``test=workload``, ``test=tables``
+     - 99.6% (1,164 of 1,169)
+     - 98.8% (926 of 937)
+
+No run reaches the points below, and none is excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Why no run reaches it
+   * - ``default`` arm of the state machines of ``dtf_dispatch``,
+       ``dtf_cfg_sync`` and ``dtf_merge``
+     - No input leads to an unused state code.
+   * - ``dtf_finish``: the negated curvature of track A and the plain
+       curvature of track B
+     - The charge is the sign of the curvature, so track A is never negative
+       and track B never positive.
+   * - ``dtf_finish``: the opening term clamped at the top of 20 bits (F7)
+     - The term is at most about 532,500, below 2^20, even with both secants
+       at 33,023 and tan lambda at opposite ends.
+   * - ``dtf_iter_ring``: the sine between the tangents clamped at +32767 or
+       -32768 (P4)
+     - Both tangents are unit vectors of the sine table, so the sine is
+       never much above 16,384 in size, half the clamp.
+   * - ``dtf_iter_ring``: a chord point clamped at -32768 (P3)
+     - The arc length is at least -32768 and a chord component at most 16,384
+       in size, so the point is never below -32768.
+   * - ``dtf_seed``: the seed arc length clamped at either end (S4)
+     - ``R_REF`` is at most 32,767 and the cosine of half the opening lies
+       between 0 and 16,384.
+   * - ``dtf_recip_rom`` entry 0, the ``default`` arms of ``dtf_sec_rom`` and
+       ``dtf_sincos_rom``
+     - The reciprocal index has a floor of 1 or 4, the secant index is at
+       most 128 and the folded sine index at most 256.
+   * - ``dtf_reset_sync``: the reset bypass in test mode
+     - The functional testbench holds ``test_mode`` low.
+
 Not run yet
 -----------
 
-Coverage, gate-level simulation, equivalence and every check on the routed
+Gate-level simulation, equivalence and every check on the routed
 layout wait for the routed databases. The project's own scripts for the
 gated-flop share, SLVT share, insertion delay and skew, flat timing, scan
 shift, power ratios and the four-state reset simulation are not yet run on a

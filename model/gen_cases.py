@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dtf_model as model
+import gen_engine_vectors as vectors
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -980,6 +981,86 @@ def cfg_resets(seed):
     run.write_files()
 
 
+def table_events(rng):
+    # Give every pT reciprocal index (1 to 255) and every dip secant index (0 to 128) to some track
+    tracks = []
+    for number in range(6 * 2 * MAX_TRACKS):
+        curv = 128 * (1 + number % 255)
+        step = number % 129
+        if step == 128:
+            tanl = -32768
+        else:
+            tanl = 256 * step if number % 4 < 2 else -256 * step
+        positive = number % 2 == 0
+        tracks.append(model.pack_track(curv if positive else -curv, rng.randrange(65536), tanl,
+                                       rng.randint(-400, 400), rng.randrange(16)))
+    return [tracks[start:start + 2 * MAX_TRACKS] for start in range(0, len(tracks), 2 * MAX_TRACKS)]
+
+
+def clamp_kinds(track_pos, track_neg, r_ref):
+    # Name the clamps that a pair reaches: a chord point above +32767 (P3), a pair pT key above 65535 (F5)
+    # or a negative opening term (F7)
+    trace = []
+    k, mass, radius, states = model.refit_pair(track_pos, track_neg, model.config(R_REF=r_ref), trace)
+    values = {(label, name): value for label, name, value, width in trace}
+    kinds = set()
+    if model.rhe(values[("F4", "Px")] ** 2 + values[("F4", "Py")] ** 2, 18) > 65535:
+        kinds.add("key")
+    if values[("F7", "Graw")] < 0:
+        kinds.add("opening")
+    before = [states["seed"]] + states["passes"][:-1]
+    for number, state in enumerate(before, 1):
+        for side in "AB":
+            for axis in "xy":
+                chord = values[("pass%d P2" % number, "h%s%s" % (axis, side))]
+                if model.rhe(state["s" + side] * chord, 14) > 32767:
+                    kinds.add("point")
+    return kinds
+
+
+def clamp_pairs(rng, per_kind):
+    # Draw extreme pairs until each clamp has been reached per_kind times
+    found = {"point": [], "key": [], "opening": []}
+    for attempt in range(200000):
+        if all(len(pairs) >= per_kind for pairs in found.values()):
+            break
+        r_ref = rng.choice([1024, 16384, 32767])
+        pair = (vectors.biased_track(rng, 1), vectors.biased_track(rng, -1))
+        for kind in clamp_kinds(pair[0], pair[1], r_ref):
+            if len(found[kind]) < per_kind:
+                found[kind].append((r_ref, pair))
+    if not all(len(pairs) >= per_kind for pairs in found.values()):
+        raise ValueError("no pair reaches every clamp")
+    return [entry for pairs in found.values() for entry in pairs]
+
+
+def tables(seed):
+    run = Run("tables", seed, 40000)
+    rng = run.rng
+
+    # sweep the pT reciprocal and dip secant tables from end to end
+    run.phase("tables")
+    for tracks in table_events(rng):
+        run.send(tracks)
+    run.wait_output()
+
+    # refit pairs that reach the rare clamps, one pair an event
+    run.phase("clamps")
+    pairs = clamp_pairs(rng, 4)
+    for r_ref in sorted({r_ref for r_ref, pair in pairs}):
+        run.write_config(model.config(R_REF=r_ref))
+        run.settle()
+        for pair in [pair for value, pair in pairs if value == r_ref]:
+            run.send(list(pair))
+        run.wait_output()
+
+    # return to the reset configuration
+    run.write_config(model.DEFAULT_CONFIG)
+    run.settle()
+    run.send(full_event(rng))
+    run.write_files()
+
+
 RUNS = {
     "workload": lambda: workload(1),
     "quarter": lambda: quarter(2),
@@ -990,6 +1071,7 @@ RUNS = {
     "regs": lambda: registers(5),
     "resets": lambda: resets(6),
     "cfg_resets": lambda: cfg_resets(7),
+    "tables": lambda: tables(8),
 }
 
 

@@ -39,8 +39,8 @@ Figures come from the commit that adds them and the run named in runs/.
 
 Closed: the specification with its arithmetic, event flow, interface and register
 map; the reference model; the full-size RTL (one engine per tile); the testbench
-(nine runs, every result word checked against the model, bench passes at both
-levels; mutants pass their bars); constraints by level and mode; synthesis, floorplan, power grid and
+(ten runs, every result word checked against the model, bench passes at both
+levels; line and branch coverage of 98.8% or more at both levels; mutants pass their bars); constraints by level and mode; synthesis, floorplan, power grid and
 placement scripts for both levels; the floorplan and scan check and its bad input.
 
 Open, each with its row in `signoff/pending`:
@@ -74,6 +74,7 @@ Main targets:
     make synth-tile floorplan-tile pdn-tile place-tile   # tile, one database per stage in build/dtf_tile/
     make synth-top floorplan-top pdn-top place-top       # top, in build/dtf_top/
     make unit-engine unit-tile                           # unit benches against the model
+    make coverage                                        # line and branch coverage of the testbench's runs
     make check-fourstate check-synth check-bad           # own measurement scripts
     signoff run signoff/dtf_top.toml --only lock,design,bench
 
