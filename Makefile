@@ -1,7 +1,8 @@
 # STRUMA-DTF build
 #
-# Implementation, tile:  synth-tile floorplan-tile pdn-tile gplace-tile place-tile views-tile
-# Implementation, top:   synth-top floorplan-top pdn-top place-top
+# Implementation, tile:  synth-tile floorplan-tile pdn-tile gplace-tile place-tile cts-tile route-tile
+#                        final-tile gds-tile views-tile
+# Implementation, top:   synth-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top
 # Both levels:           place
 # Clean:                 clean-tile clean-top
 #
@@ -29,6 +30,26 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
+# One stage of the back end: $(1) level prefix (TILE or TOP), $(2) stage file, $(3) input, $(4) script
+define backend_stage
+$$($(1)_BUILD)/$(2).stamp: FORCE $$($(1)_BUILD)/$(3) $$($(1)_SDC) flow/$(4) $$($(1)_FLOW) $(5)
+	$$(call stamp)
+$$($(1)_BUILD)/$(2).odb: $$($(1)_BUILD)/$(2).stamp
+	@echo "$(4:.tcl=): $$($(1)_BUILD)"
+	@$$($(1)_ENV) $(6) $$(OPENROAD_RUN) flow/$(4) > $$($(1)_BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -20 $$($(1)_BUILD)/logs/$(2).log; exit 1; }
+	@grep "^[3-6]_[a-z0-9_]*:\|^$(4:.tcl=):" $$($(1)_BUILD)/logs/$(2).log
+endef
+
+# Stream the final database to GDS with the cells' and macros' layouts
+define gds_stage
+$$($(1)_BUILD)/6_final.gds: $$($(1)_BUILD)/6_final.odb flow/gds.sh flow/gds_def.tcl flow/gds_merge.py $(2)
+	@echo "gds: $$($(1)_BUILD)"
+	@$$($(1)_ENV) flow/gds.sh > $$($(1)_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $$($(1)_BUILD)/logs/6_gds.log; exit 1; }
+	@grep "^gds:" $$($(1)_BUILD)/logs/6_gds.log
+endef
+
 ## Tile
 
 TILE_BUILD ?= build/dtf_tile
@@ -38,7 +59,7 @@ TILE_RTL := $(addprefix rtl/,dtf_tile.v dtf_tile_ctrl.v dtf_pair_former.v dtf_en
   dtf_window.v dtf_keeper.v dtf_clock_gate.v)
 TILE_ENV = LEVEL=dtf_tile BUILD=$(TILE_BUILD) THREADS=$(THREADS) \
   SDC=$(TILE_SDC) RTL_FILES="$(TILE_RTL)"
-TILE_FLOW := flow/asap7.tcl flow/common.tcl flow/dtf_tile.tcl
+TILE_FLOW := flow/asap7.tcl flow/common.tcl flow/scan.tcl flow/dtf_tile.tcl
 
 .PHONY: synth-tile floorplan-tile pdn-tile gplace-tile place-tile views-tile
 synth-tile: $(TILE_BUILD)/1_synth.v
@@ -90,8 +111,20 @@ $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/3_place.stamp
 	  || { tail -20 $(TILE_BUILD)/logs/3_place.log; exit 1; }
 	@grep "^3_\|^place:" $(TILE_BUILD)/logs/3_place.log
 
+# Clock tree, routing and fill, with hold repaired at the fast corner
+$(eval $(call backend_stage,TILE,4_cts,3_place.odb,cts.tcl,,TIMING_CORNER="SS FF"))
+$(eval $(call backend_stage,TILE,5_route,4_cts.odb,route.tcl,,TIMING_CORNER="SS FF"))
+$(eval $(call backend_stage,TILE,6_final,5_route.odb,final.tcl,,))
+$(eval $(call gds_stage,TILE,))
+
+.PHONY: cts-tile route-tile final-tile gds-tile
+cts-tile: $(TILE_BUILD)/4_cts.odb
+route-tile: $(TILE_BUILD)/5_route.odb
+final-tile: $(TILE_BUILD)/6_final.odb
+gds-tile: $(TILE_BUILD)/6_final.gds
+
 # The top reads the tile's abstract and SS timing view from its latest database
-TILE_VIEW_SOURCE ?= $(TILE_BUILD)/3_place.odb
+TILE_VIEW_SOURCE ?= $(TILE_BUILD)/6_final.odb
 $(TILE_BUILD)/views.stamp: FORCE $(TILE_VIEW_SOURCE) constraints/dtf_tile_view.sdc flow/views.tcl $(TILE_FLOW)
 	$(call stamp,$(TILE_VIEW_SOURCE))
 # One session a corner, since a session with several corners gives every view the slow delays
@@ -116,7 +149,7 @@ TOP_RTL := $(addprefix rtl/,dtf_top.v dtf_track_in.v dtf_dispatch.v dtf_spine_st
   dtf_clock_gate.v dtf_sync2.v dtf_reset_sync.v)
 TOP_ENV = LEVEL=dtf_top BUILD=$(TOP_BUILD) THREADS=$(THREADS) \
   SDC=$(TOP_SDC) RTL_FILES="$(TOP_RTL)" BLOCK_VIEWS=$(TILE_BUILD)
-TOP_FLOW := flow/asap7.tcl flow/common.tcl flow/dtf_top.tcl
+TOP_FLOW := flow/asap7.tcl flow/common.tcl flow/scan.tcl flow/dtf_top.tcl
 TILE_VIEWS := $(TILE_BUILD)/dtf_tile.lef $(TILE_BUILD)/dtf_tile_SS.lib $(TILE_BUILD)/dtf_tile_TT.lib $(TILE_BUILD)/dtf_tile_FF.lib
 
 .PHONY: synth-top floorplan-top pdn-top place-top
@@ -158,6 +191,18 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp
 	@$(TOP_ENV) $(OPENROAD_RUN) flow/place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/3_place.log; exit 1; }
 	@grep "^3_\|^place:" $(TOP_BUILD)/logs/3_place.log
+
+# Clock tree, routing and fill, with hold repaired at the fast corner
+$(eval $(call backend_stage,TOP,4_cts,3_place.odb,cts.tcl,$(TILE_VIEWS),TIMING_CORNER="SS FF"))
+$(eval $(call backend_stage,TOP,5_route,4_cts.odb,route.tcl,$(TILE_VIEWS),TIMING_CORNER="SS FF"))
+$(eval $(call backend_stage,TOP,6_final,5_route.odb,final.tcl,$(TILE_VIEWS),))
+$(eval $(call gds_stage,TOP,$(TILE_BUILD)/6_final.gds $(TILE_BUILD)/dtf_tile.lef))
+
+.PHONY: cts-top route-top final-top gds-top
+cts-top: $(TOP_BUILD)/4_cts.odb
+route-top: $(TOP_BUILD)/5_route.odb
+final-top: $(TOP_BUILD)/6_final.odb
+gds-top: $(TOP_BUILD)/6_final.gds
 
 clean-top:
 	rm -rf $(TOP_BUILD)

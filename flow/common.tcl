@@ -10,9 +10,9 @@ set_thread_count $::env(THREADS)
 
 # Read physical views
 proc read_physical {} {
-  global synth_vts macros blocks
+  global cell_vts macros blocks
   read_lef $::platform_tech_lef
-  foreach vt $synth_vts {
+  foreach vt $cell_vts {
     read_lef [platform_cell_lef $vt]
   }
   foreach macro $macros {
@@ -23,30 +23,52 @@ proc read_physical {} {
   }
 }
 
-# Read the setup corner's timing views
+# Read the timing views of one corner, or of several as named analysis corners
 proc read_timing {} {
-  global synth_vts macros blocks
-  set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "SS"}]
-  foreach vt $synth_vts {
-    foreach lib [platform_libs $vt $corner] {
-      read_liberty $lib
+  global cell_vts macros blocks
+  set corners [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "SS"}]
+  set option {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set option [list -corner $corner]
+    }
+    foreach vt $cell_vts {
+      foreach lib [platform_libs $vt $corner] {
+        read_liberty {*}$option $lib
+      }
+    }
+    foreach macro $macros {
+      read_liberty {*}$option [platform_macro_lib $macro]
+    }
+    foreach block $blocks {
+      read_liberty {*}$option $::env(BLOCK_VIEWS)/${block}_$corner.lib
     }
   }
-  foreach macro $macros {
-    read_liberty [platform_macro_lib $macro]
-  }
-  foreach block $blocks {
-    read_liberty $::env(BLOCK_VIEWS)/${block}_SS.lib
+}
+
+# Read the constraints again once parasitics change the tree's arrivals
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
   }
 }
 
 # Open a stage's checkpoint with timing, constraints and parasitic estimates
-proc open_stage {odb} {
+# Once the tree is built, the SDC counts its port budgets from the tree's mean arrival.
+proc open_stage {odb {tree_built 0}} {
   global floorplan_top_layer
   read_timing
   read_db $odb
-  read_sdc $::env(SDC)
+  set ::clock_tree_built $tree_built
+  read_constraints
   source $::platform_dir/setRC.tcl
+  foreach pattern $::resize_dont_use {
+    set_dont_use [get_lib_cells $pattern]
+  }
   set_routing_layers -signal M2-$floorplan_top_layer -clock M4-$floorplan_top_layer
   puts "[file tail $odb]: [llength [get_cells *]] instances"
 }

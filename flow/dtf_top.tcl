@@ -14,6 +14,11 @@ set synth_period_ps 1040
 set synth_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG* SDF*}
 set synth_clock_gate_min_flops 4
 
+# Cells for placement and repair
+# The resizer may take SLVT cells on critical paths, within the 25% share.
+set cell_vts {L R SL}
+set resize_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+
 # Floorplan
 set floorplan_utilization 0.50
 set floorplan_margin 2.16
@@ -44,3 +49,23 @@ set pdn_upper_cut_pitch {0.08 0.08}
 # Placement
 set place_density 0.60
 set place_route_estimate 1
+set place_setup_margin 0
+
+# Clock tree
+set cts_wire_layer M7
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_gate_from ICGx1_ASAP7_75t_R
+set cts_gate_to ICGx2_ASAP7_75t_L
+set cts_cluster_size 30
+set cts_cluster_diameter 60
+set cts_setup_margin 0
+set cts_hold_margin 15
+
+# Routing
+set route_adjust_m2 0.5
+set route_adjust_upper 0.25
+set route_end_iteration 64
+
+# Scan
+set scan_chains {{16 clk_trig} {17 clk_cfg}}

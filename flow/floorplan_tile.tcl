@@ -1,6 +1,7 @@
 # Tile floorplan
 
 source flow/common.tcl
+source flow/scan.tcl
 
 read_physical
 read_timing
@@ -42,6 +43,9 @@ close $report
 
 # Tie clock gate test enables
 tie_clock_gate_test_enables
+
+# Swap the flip-flops for their scan twins
+scan_swap
 
 # Place the pins on the south edge
 # The order follows the spine: distribution bus, clock at the middle, collection, then scan.

@@ -1,6 +1,7 @@
 # Top floorplan
 
 source flow/common.tcl
+source flow/scan.tcl
 
 read_physical
 read_timing
@@ -122,6 +123,9 @@ close $report
 
 # Tie clock gate test enables
 tie_clock_gate_test_enables
+
+# Swap the flip-flops for their scan twins
+scan_swap
 
 # Place the pins
 # Return the ports matching some patterns, in pattern order and then by bit

@@ -1,6 +1,7 @@
 # Placement
 
 source flow/common.tcl
+source flow/scan.tcl
 
 open_stage $build/2_pdn.odb
 set block [ord::get_db_block]
@@ -11,10 +12,20 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 report_stage_timing 3_1_global_place
 
+# Stitch the scan chains by location
+scan_stitch $scan_chains
+estimate_parasitics -placement
+
 # Repair slew, capacitance and fanout
 puts "place: electrical repair"
 repair_design
 estimate_parasitics -placement
+
+# Repair setup, letting the resizer swap to faster flavours
+puts "place: setup repair"
+repair_timing -setup -setup_margin $place_setup_margin
+estimate_parasitics -placement
+report_stage_timing 3_2_repair
 
 # Legalize
 puts "place: detailed placement"
