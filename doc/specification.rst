@@ -752,3 +752,13 @@ After power-up both resets must be applied, and ``rst_cfg_n`` must fall before
 hold any state, including a raised request with an arbitrary snapshot. The
 ``clk_trig`` side ignores requests while ``rst_cfg_n`` is low, so it then loads
 nothing until the ``clk_cfg`` side has been reset and has sent the reset values.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9bfed7e, whose dispatch reads ahead of its
+intervals. Every layout run from then on is built from that RTL. A later RTL
+change must give its reason in its commit message: a timing, power or sign-off
+report, a review finding or a failing test. Coverage is measured in CI from
+the freeze on.
+

@@ -6,10 +6,11 @@ open_stage $build/5_route.odb 1
 set block [ord::get_db_block]
 
 # Fill the empty sites
-# Filler and decap cells carry only the rails, so they go in after routing without new wires.
+# Filler cells carry only the rails, so they go in after routing without new wires.
+# Decap cells are left out, because their own metal can break spacing to the routes.
 set fillers {}
 foreach vt $cell_vts {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach name {FILLER FILLERxp5} {
     lappend fillers ${name}_ASAP7_75t_$vt
   }
 }

@@ -16,6 +16,10 @@ testbench against the bit-exact model; both levels are placed; the tile is 76 ps
 of the cycle at placement and the top meets it. Clock trees, routing and GDS have not been
 built yet.
 
+RTL freeze: the RTL is frozen at commit 9bfed7e (specification, RTL freeze). A later
+RTL change names its reason, a report, a review finding or a failing test, in its
+commit message.
+
 ## Targets and results
 
 | Target | Specification | Measured | Source |
