@@ -113,7 +113,8 @@ $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/3_place.stamp
 
 # Clock tree, routing and fill, with hold repaired at the fast corner
 $(eval $(call backend_stage,TILE,4_cts,3_place.odb,cts.tcl,,TIMING_CORNER="SS FF"))
-$(eval $(call backend_stage,TILE,5_route,4_cts.odb,route.tcl,,TIMING_CORNER="SS FF"))
+$(eval $(call backend_stage,TILE,5_1_grt,4_cts.odb,grt.tcl,,TIMING_CORNER="SS FF"))
+$(eval $(call backend_stage,TILE,5_route,5_1_grt.odb,route.tcl,,))
 $(eval $(call backend_stage,TILE,6_final,5_route.odb,final.tcl,,))
 $(eval $(call gds_stage,TILE,))
 
@@ -194,7 +195,8 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp
 
 # Clock tree, routing and fill, with hold repaired at the fast corner
 $(eval $(call backend_stage,TOP,4_cts,3_place.odb,cts.tcl,$(TILE_VIEWS),TIMING_CORNER="SS FF"))
-$(eval $(call backend_stage,TOP,5_route,4_cts.odb,route.tcl,$(TILE_VIEWS),TIMING_CORNER="SS FF"))
+$(eval $(call backend_stage,TOP,5_1_grt,4_cts.odb,grt.tcl,$(TILE_VIEWS),TIMING_CORNER="SS FF"))
+$(eval $(call backend_stage,TOP,5_route,5_1_grt.odb,route.tcl,$(TILE_VIEWS),))
 $(eval $(call backend_stage,TOP,6_final,5_route.odb,final.tcl,$(TILE_VIEWS),))
 $(eval $(call gds_stage,TOP,$(TILE_BUILD)/6_final.gds $(TILE_BUILD)/dtf_tile.lef))
 

@@ -629,6 +629,25 @@ With one engine (7,545 um2 of cells in run r6) the core is 131.7 x 98.8 um.
 Two rows of four tiles with channels of 4 um, a spine of about
 12 um and the SRAM column at the west end set the die.
 
+Power grid
+----------
+
+The tile has M1 and M2 rails under every row and M5 straps (0.12 um wide,
+5.4 um pitch) across the core, and its supply pins are those M5 straps. The top
+has the same rails and M5 straps over its own logic, and M6 and M7 straps
+(0.288 um wide, 10.8 um pitch) over the whole die. The M6 straps join every
+tile's M5 straps from above, and the top's M5 straps run over the SRAMs' M4
+supply pins.
+
+The block is fed from the chip's bump array through the chip's own upper
+metal. The sign-off drop analysis therefore takes its sources from a bump
+array of 54 x 45 um over the die, with VDD and VSS bumps alternating half a
+pitch apart along each row, and drops each bump onto the nearest M7 strap of
+its net (60 VDD and 55 VSS feed points, written by the feed-point script from
+the top's grid). The static drop at the top must stay within 1.5% of the
+supply, and the tile's own drop, from its M5 pins, within the other 1.5% of the
+3% that each rail is allowed.
+
 Event timeline
 --------------
 

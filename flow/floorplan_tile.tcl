@@ -11,12 +11,16 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 
 # Size the core for the starting utilization
+# Each flip-flop counts at the size of its scan twin, which replaces it below.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([123])_(ASAP7_75t_.*)$} [$master getName] match drive flavour]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_$flavour]
+  }
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set core_area [expr {$cell_area / $floorplan_utilization}]

@@ -127,6 +127,27 @@ tie_clock_gate_test_enables
 # Swap the flip-flops for their scan twins
 scan_swap
 
+# Fence the result port's logic into the east strip
+# Left free, the placer pulled the output FIFO 200 to 400 um west toward the result
+# SRAM, and res_ready then crossed half the die to the FIFO's shift logic. The fence
+# follows the scan swap, which replaces the flip-flops.
+set tiles_east 0
+foreach inst [dict values $tiles] {
+  set tiles_east [expr {max($tiles_east, [[$inst getBBox] xMax])}]
+}
+set core [$block getCoreArea]
+set east_region [odb::dbRegion_create $block result_east]
+odb::dbBox_create $east_region [expr {$tiles_east + $halo_dbu}] [$core yMin] [$core xMax] [$core yMax]
+set east_group [odb::dbGroup_create $east_region result_east]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[string match $floorplan_east_fence [$inst getName]]} {
+    $east_group addInst $inst
+    incr fenced
+  }
+}
+puts "floorplan: $fenced cells fenced into the east strip"
+
 # Place the pins
 # Return the ports matching some patterns, in pattern order and then by bit
 proc ports_in_order {patterns} {

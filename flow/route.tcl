@@ -1,41 +1,13 @@
-# Global and detailed routing
+# Detailed routing
 
 source flow/common.tcl
 
-open_stage $build/4_cts.odb 1
+open_stage $build/5_1_grt.odb 1
 set block [ord::get_db_block]
 
-# Route globally
-# Lower layers lose part of their tracks to pin access and the grid's rails.
-puts "route: global route"
-set_global_routing_layer_adjustment M2 $route_adjust_m2
-set_global_routing_layer_adjustment M3-$floorplan_top_layer $route_adjust_upper
-global_route -congestion_iterations 50 -verbose -congestion_report_file $reports/5_1_congestion.rpt
-estimate_parasitics -global_routing
-read_constraints
-report_stage_timing 5_1_grt
-puts "5_1_grt: hold worst slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
-
-# Repair timing on the routed estimates
-puts "route: repair at global route"
-global_route -start_incremental
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $cts_hold_margin
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_eco.rpt
-estimate_parasitics -global_routing
-report_stage_timing 5_1_grt_repair
-puts "5_1_grt_repair: hold worst slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
-write_db $build/5_1_grt.odb
-
-# Check antennas on the global routes
-check_antennas -report_file $reports/5_1_antenna.txt
-
-# Route in detail
+# Route in detail on the stage's routing layers
 puts "route: detailed route"
 detailed_route -output_drc $reports/5_2_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $floorplan_top_layer \
   -droute_end_iter $route_end_iteration -verbose 1
 check_antennas -report_file $reports/5_2_antenna.txt
 
