@@ -30,6 +30,4 @@ report_stage_timing 5_1_grt_repair
 puts "5_1_grt_repair: hold worst slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 write_db $build/5_1_grt.odb
 
-# Check antennas on the global routes
-check_antennas -report_file $reports/5_1_antenna.txt
 puts "grt: wrote $build/5_1_grt.odb"

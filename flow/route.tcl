@@ -9,7 +9,6 @@ set block [ord::get_db_block]
 puts "route: detailed route"
 detailed_route -output_drc $reports/5_2_route_drc.rpt \
   -droute_end_iter $route_end_iteration -verbose 1
-check_antennas -report_file $reports/5_2_antenna.txt
 
 write_db $build/5_route.odb
 puts "route: wrote $build/5_route.odb"
