@@ -270,3 +270,18 @@ check-bad:
 	! python3 scripts/coverage.py --out $(SCRIPT_BUILD)/coverage_bad --jobs $(THREADS) --runs +test=quarter \
 	  > $(SCRIPT_BUILD)/coverage_bad.log 2>&1
 	grep '^coverage: FAIL, lines' $(SCRIPT_BUILD)/coverage_bad.log
+
+## Measurements on the final netlists, and the whole sign-off
+
+include mk/measure.mk
+
+# Rebuild both levels to GDS, run the sign-off command on each, then the own measurements.
+# Every step runs even when an earlier one misses, and the target fails if any did.
+SIGNOFF_BUILD ?= build/signoff
+.PHONY: signoff
+signoff: gds-tile views-tile gds-top
+	@status=0; \
+	signoff run signoff/dtf_tile.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/dtf_tile || status=1; \
+	signoff run signoff/dtf_top.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/dtf_top || status=1; \
+	$(MAKE) measure || status=1; \
+	exit $$status

@@ -28,6 +28,7 @@ set floorplan_sram_gap 1.08
 set floorplan_west_logic 24.0
 set floorplan_east_logic 12.0
 set floorplan_east_fence u_result_out/*
+set floorplan_east_spill 3.0
 set floorplan_spine_min 12.0
 set floorplan_pin_layer M5
 set floorplan_side_pin_layer M4

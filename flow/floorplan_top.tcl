@@ -135,9 +135,25 @@ set tiles_east 0
 foreach inst [dict values $tiles] {
   set tiles_east [expr {max($tiles_east, [[$inst getBBox] xMax])}]
 }
+# The spine's own height is left out of the fence, because the last spine stage fills
+# the spine channel up to the strip and spills into it.
+set spine_low 0
+set spine_high [[$block getCoreArea] yMax]
+foreach inst [dict values $tiles] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set spine_low [expr {max($spine_low, [$box yMax] + $halo_dbu)}]
+  } else {
+    set spine_high [expr {min($spine_high, [$box yMin] - $halo_dbu)}]
+  }
+}
+# A column along the tiles is left free as well, where the legalizer can put cells
+# that the placer left in the tiles' halos at the east end.
 set core [$block getCoreArea]
+set fence_x [expr {$tiles_east + $halo_dbu + [ord::microns_to_dbu $floorplan_east_spill]}]
 set east_region [odb::dbRegion_create $block result_east]
-odb::dbBox_create $east_region [expr {$tiles_east + $halo_dbu}] [$core yMin] [$core xMax] [$core yMax]
+odb::dbBox_create $east_region $fence_x [$core yMin] [$core xMax] $spine_low
+odb::dbBox_create $east_region $fence_x $spine_high [$core xMax] [$core yMax]
 set east_group [odb::dbGroup_create $east_region result_east]
 set fenced 0
 foreach inst [$block getInsts] {

@@ -388,8 +388,7 @@ if {$level eq "dtf_tile"} {
     set master [[$inst getMaster] getName]
     if {$master eq "dtf_tile"} {
       dict set tiles [$inst getName] $inst
-    } elseif {[string match fakeram* $master]} {
-      regexp {(u_sram_\w+)$} [$inst getName] -> short
+    } elseif {[string match fakeram* $master] && [regexp {(u_sram_[a-z]+)} [$inst getName] -> short]} {
       dict set srams $short $inst
     }
   }

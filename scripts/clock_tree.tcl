@@ -6,6 +6,7 @@ set skew_limit_ps 100.0
 source [file dirname [info script]]/flat_design.tcl
 
 # Propagate the clocks, through the gates alone before layout
+# The latency report also brings the arrivals up to date, which the pin properties below need.
 set_propagated_clock [all_clocks]
 report_clock_latency -digits 1
 
@@ -57,8 +58,9 @@ dict for {clock entries} $arrivals {
     puts [format "$tool: FAIL, %s skew %.1f ps at %s, at most %.0f ps allowed" $clock $skew $corner $skew_limit_ps]
     incr failures
   }
+  puts [format "MEASURE clock_insertion_%s_%s %.1fps %.0fps %s" $clock $corner $worst $insertion_limit_ps \
+    [expr {$worst > $insertion_limit_ps ? "MISS" : "PASS"}]]
+  puts [format "MEASURE clock_skew_%s_%s %.1fps %.0fps %s" $clock $corner $skew $skew_limit_ps \
+    [expr {$skew > $skew_limit_ps ? "MISS" : "PASS"}]]
 }
-if {$failures > 0} {
-  exit 1
-}
-puts [format "$tool: PASS at %s, insertion at most %.0f ps and skew at most %.0f ps" $corner $insertion_limit_ps $skew_limit_ps]
+flat_verdict $failures [format "at %s, insertion at most %.0f ps and skew at most %.0f ps" $corner $insertion_limit_ps $skew_limit_ps]

@@ -1,9 +1,28 @@
 # Flat design of both levels at one corner
 
+# Read the design once, when several checks share a session
+if {[info exists ::flat_design_read]} {
+  return
+}
+set ::flat_design_read 1
+
 set level $::env(LEVEL)
 set corner $::env(CORNER)
 if {![info exists tool]} {
   set tool [file rootname [file tail [info script]]]
+}
+
+# End a check with its verdict, or keep the session open for the next check
+proc flat_verdict {failures message} {
+  global tool
+  if {[info exists ::flat_session_failures]} {
+    incr ::flat_session_failures $failures
+    return
+  }
+  if {$failures > 0} {
+    exit 1
+  }
+  puts "$tool: PASS $message"
 }
 
 proc require {path what} {
@@ -74,6 +93,39 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     puts "$tool: read $tile_spef for [join $tile_copies {, }]"
   }
   set parasitics 1
+
+  # Check that every driver with a load has its wires
+  # Drivers that load nothing, such as the tree's dummy loads, have no wires in the SPEF and are skipped.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially} $annotation match count listed partial]} {
+    puts "$tool: FAIL, cannot read the parasitic annotation report"
+    exit 1
+  }
+  set unannotated {}
+  foreach name [string trim $listed] {
+    if {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+      set loads [expr {$net in {"" NULL} ? 0 : [llength [get_pins -quiet -of_objects $net]]}]
+    } elseif {[get_pins -quiet $name] ne ""} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      set loads [expr {$net in {"" NULL} ? 0 : [llength [get_pins -quiet -of_objects $net]] - 1}]
+      if {$net ni {"" NULL} && [get_ports -quiet [get_full_name $net]] ne ""} {
+        incr loads
+      }
+    } else {
+      set loads 1
+    }
+    if {$loads > 0} {
+      lappend unannotated $name
+    }
+  }
+  puts "$tool: $count drivers have no parasitics, [llength $unannotated] of them with loads, and $partial are partly annotated"
+  if {[llength $unannotated] > 0} {
+    puts "$tool: FAIL, [llength $unannotated] driven nets have no parasitics, such as [join [lrange $unannotated 0 4] {, }]"
+    exit 1
+  }
 } elseif {[info exists ::env(NO_PARASITICS)] && $::env(NO_PARASITICS) eq "1"} {
   puts "$tool: note, no parasitics: wires are left out, so the figures are estimates"
 } else {

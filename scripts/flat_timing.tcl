@@ -27,8 +27,6 @@ foreach {check side} {setup max hold min} {
     puts [format "$tool: FAIL, %s slack %.1f ps at %s" $check $slack $corner]
     incr failures
   }
+  puts [format "MEASURE flat_%s_%s_%s %.1fps 0ps %s" $check $mode $corner $slack [expr {$slack < 0 ? "MISS" : "PASS"}]]
 }
-if {$failures > 0} {
-  exit 1
-}
-puts "$tool: PASS at $corner in $mode mode, setup and hold slack not negative"
+flat_verdict $failures "at $corner in $mode mode, setup and hold slack not negative"

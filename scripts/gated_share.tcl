@@ -189,6 +189,7 @@ set share [expr {100.0 * $total_gated / $total_flops}]
 puts [format "%-36s %8d %8d %7.1f%%" total $total_flops $total_gated $share]
 
 # Compare with the specification's share
+puts [format "MEASURE gated_flops_%s %.1f%% %.0f%% %s" $level $share $minimum_pct [expr {$share < $minimum_pct ? "MISS" : "PASS"}]]
 if {$share < $minimum_pct} {
   puts [format "gated_share: FAIL, %.1f%% of flip-flops are behind a clock gate, at least %.0f%% required" $share $minimum_pct]
   exit 1

@@ -91,8 +91,9 @@ if {[regsub {\(wd_in\) \| \(mem\[addr_in\]\)} $text {wd_in} text] != 1} {
 }
 write_text $out/fakeram_256x64.v $text
 
-# Build the bench with tracing, one thread
+# Build the bench with tracing
 # The C++ is compiled without optimization, which takes a third of the time at this size.
+set jobs [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
 set sources [concat scripts/dtf_power_trace.v $bench $rtl $netlists $cells $out/fakeram_256x64.v rtl/fakeram7_128x64.v]
 set built [file exists $out/obj/sim]
 foreach file [concat $sources scripts/cell_models.tcl] {
@@ -104,7 +105,7 @@ if {$built} {
   puts "$tool: $out/obj/sim is newer than its sources, so it is kept"
 } else {
   run_logged $out/verilator.log verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
-    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -j 1 --timescale 1ns/1ps --top-module dtf_power_trace -Mdir $out/obj -o sim {*}$sources
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -j $jobs --timescale 1ns/1ps --top-module dtf_power_trace -Mdir $out/obj -o sim {*}$sources
 }
 
 # Run each workload once untraced, which must pass, to find its window
@@ -156,8 +157,13 @@ proc read_net_activity {saif scope} {
   set activity {}
   set depth [llength [split $scope /]]
   set timescale ""
+  set number 0
   while {[gets $file line] >= 0} {
+    incr number
     if {[regexp {^\s*\(TIMESCALE (\S+)\)} $line match timescale]} {
+      continue
+    }
+    if {[regexp {^\s*(//.*|\((SAIFILE|SAIFVERSION|DIRECTION|DESIGN|DATE|VENDOR|PROGRAM_NAME|VERSION|DIVIDER|DURATION)\M.*)?$} $line]} {
       continue
     }
     if {[regexp {^\s*\(INSTANCE (\S+)} $line match name]} {
@@ -175,6 +181,9 @@ proc read_net_activity {saif scope} {
         set key [join [concat [lrange $path $depth end] [list [string map {\\ {}} $name]]] /]
         dict set activity $key [list $high $toggles]
       }
+    } else {
+      close $file
+      fail "cannot read line $number of $saif: [string range [string trim $line] 0 120]"
     }
   }
   close $file
@@ -228,6 +237,7 @@ foreach name {full quarter idle} {
     fail "no standard-cell power in the $name window"
   }
   dict set power $name $cell_power
+  puts [format "MEASURE power_%s_%s %.3fmW - INFO" $name $level [expr {$cell_power * 1e3}]]
   puts [format "$tool: %s standard-cell power %.3f mW, %d of %d pins annotated (%.1f%%)" \
     $name [expr {$cell_power * 1e3}] $annotated [expr {$annotated + $missing}] $annotated_pct]
 }
@@ -247,6 +257,7 @@ foreach {name limit} [list quarter $quarter_limit_pct idle $idle_limit_pct] {
     continue
   }
   puts [format "%-8s %10.3f %7.1f%% %7.0f%%" $name [expr {[dict get $power $name] * 1e3}] $ratio $limit]
+  puts [format "MEASURE power_%s_share_%s %.1f%% %.0f%% %s" $name $level $ratio $limit [expr {$ratio > $limit ? "MISS" : "PASS"}]]
   if {$ratio > $limit} {
     puts [format "$tool: FAIL, %s power is %.1f%% of full load, at most %.0f%% allowed" $name $ratio $limit]
     incr failures

@@ -112,19 +112,31 @@ proc run_logged {log args} {
   }
 }
 
-# Build the shift test on the netlists with Liberty-based cell models, one thread
+# Build the shift test on the netlists with Liberty-based cell models
+# The C++ is compiled without optimization, which builds several times faster and still shifts in seconds.
 set cells $out/asap7_cells.v
 run_logged $out/cell_models.log env CELL_MODELS=$cells yosys -q -c scripts/cell_models.tcl
+set jobs [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
 set sources [concat scripts/dtf_scan_tb.v $netlists $cells $::env(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v rtl/fakeram7_128x64.v]
-run_logged $out/verilator.log verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 1 \
+run_logged $out/verilator.log verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $jobs \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --timescale 1ns/1ps --top-module dtf_scan_tb -Mdir $out/obj -o sim {*}$sources
 
-# Shift and judge by the last line
+# Shift, count the chains that pass, and judge by the last line
 set log $out/shift.log
 run_logged $log $out/obj/sim +chains=$chain_file
-puts [exec cat $log]
-if {![regexp -line {^SCAN PASS$} [exec cat $log]]} {
-  puts "$tool: FAIL, see $log"
+set text [exec cat $log]
+puts $text
+set clean 0
+foreach {match checked wrong} [regexp -all -inline -line {^scan: chain \d+ from .*, (\d+) bits checked, (\d+) wrong$} $text] {
+  if {$checked > 0 && $wrong == 0} {
+    incr clean
+  }
+}
+set passed [regexp -line {^SCAN PASS$} $text]
+puts "MEASURE scan_chains_$level $clean 18 [expr {$passed && $clean == 18 ? {PASS} : {MISS}}]"
+if {!$passed || $clean != 18} {
+  puts "$tool: FAIL, $clean of 18 chains shift cleanly, see $log"
   exit 1
 }
 puts "$tool: PASS, every chain shifts its pattern through in its own length"

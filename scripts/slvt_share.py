@@ -171,6 +171,8 @@ def main():
     if total == 0:
         fail("no standard cell found")
     share = 100.0 * block["SL"] / total
+    name = "dtf_top" if others[TILE] else top
+    print(f"MEASURE slvt_cells_{name} {share:.1f}% {MAXIMUM_PCT:.0f}% {'MISS' if share > MAXIMUM_PCT else 'PASS'}")
     if share > MAXIMUM_PCT:
         fail(f"{share:.1f}% of {total} cells are SLVT, at most {MAXIMUM_PCT:.0f}% allowed")
     print(f"slvt_share: PASS, {share:.1f}% of {total} cells are SLVT (at most {MAXIMUM_PCT:.0f}%)")
