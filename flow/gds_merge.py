@@ -150,6 +150,18 @@ def stream(arguments, figures):
     for path in arguments.block_gds:
         merge_block(layout, path, blocks, cell_names, arguments.work)
 
+    # Place each hardened block with its lower-left corner at its DEF location
+    # The DEF reader mirrors a block placed FS about its origin without moving it back
+    # into its box, so the south row landed one tile height below the die.
+    for instance in layout.cell(design).each_inst():
+        if instance.cell.name in blocks:
+            box = instance.dbbox()
+            corner = instance.dcplx_trans.disp
+            shift = db.DVector(corner.x - box.left, corner.y - box.bottom)
+            if shift.length() > 0:
+                instance.transform(db.DCplxTrans(shift))
+                log(f"moved {instance.cell.name} at {corner} by {shift}")
+
     # Copy the design's own tree to a new layout
     output = db.Layout()
     output.dbu = layout.dbu
