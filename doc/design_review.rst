@@ -114,8 +114,10 @@ Findings on the plan
      - medium
      - 300 ps for the top and 250 ps for the tile, LVT clock cells where
        needed, both derived from the built depth.
-     - tile clock-tree report; the flat insertion and skew script (not run
-       yet: no clock tree is built)
+     - tile clock-tree report of runs r8 and r9: the stock tree gives the
+       tile 337 to 474 ps with its clock gates at x2, over the 250 ps, which
+       is open (runs, r8 and r9); the flat insertion and skew script
+       (``make measure``)
    * - R11
      - The 224,000-cell target was to be read from the top's own placed cell
        count, which holds only about 16,000.

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on one level. Slack is at the SS corner with
-5% OCV and 35 ps setup uncertainty, with ideal clocks before the clock tree.
+5% OCV and 35 ps setup uncertainty, with ideal clocks before the clock tree and
+propagated clocks after it; extracted figures are the flow's own extraction.
 TNS is in ns. A record in this folder explains every run that decided
 something.
 
@@ -97,6 +98,39 @@ something.
      - not routed
      - 14,838 instances
      - 82.6% with macros
+   * - r8
+     - tile, E = 1, scan
+     - 9bfed7e
+     - global route (superseded by r9)
+     - -43.6 at global route (-7.4 placed)
+     - -4.36
+     - +15.0 at FF
+     - 0
+     - not routed
+     - 66,310 instances after the tree
+     - 62.9% placed, 69.5% after the tree
+   * - r9
+     - tile, E = 1, scan
+     - 9bfed7e (flow 57bde1c)
+     - routed, fill, GDS, views
+     - -10.2 extracted (-7.3 placed, -39.5 at global route)
+     - -0.04
+     - +33.6 at SS; +15.0 at FF at global route
+     - 0
+     - 0
+     - 243,523 instances with fill
+     - 58.9% placed, 65.0% after the tree
+   * - r10
+     - top, against r9's tree views
+     - 9bfed7e (flow 8e92430)
+     - routed, fill, GDS
+     - -138.9 extracted (-12.0 placed, -118.5 at global route)
+     - -11.9
+     - +11.1 at SS; +3.0 at FF at global route
+     - 0
+     - 0
+     - 535,961 instances with fill
+     - 83.2% with macros
 
 Records:
 
@@ -104,6 +138,8 @@ Records:
 - `r3, the tile with one engine <r3_tile_one_engine.rst>`_
 - `r4 and r5, first placement of the top <r4_r5_top_first.rst>`_
 - `r6, the tile with every product registered whole <r6_tile_split_products.rst>`_
+- `r8 and r9, the tile through scan, clock tree and routing <r8_r9_tile_back_end.rst>`_
+- `r10, the top through scan, clock tree and routing <r10_top_back_end.rst>`_
 
 Run r7 repeats r5 against the views of run r6's tile, with the tile's SS, TT and FF
 views each written in a session of its own; it decided nothing new.
