@@ -37,7 +37,8 @@
     "plusargs": [
       "+test=workload",
       "+test=tables",
-      "+test=rounding"
+      "+test=rounding",
+      "+test=drain"
     ],
     "files": [
       "rtl/dtf_top.v",

@@ -799,6 +799,16 @@ the 3% that the plan asks for, so the merge keeps one keeper. A second keeper
 would not help in any case, because the pops overlap the next event's
 broadcast.
 
+When an event's three positive tracks all go to tile 0 and every pair with
+its n negative tracks passes, with no input gaps and ``res_ready`` high, the
+RTL at ``N_ENGINES`` = 1 gives its result header at the pins exactly
+205 + 12 (n - 1) + p + w cycles after its last track, and the testbench's
+drain run checks this for every event. Here p is the number of kept pairs (3n,
+at most 8), and w is the last pair's wait for engine 0 in the tile's free
+four-cycle count, (r - c) mod 4, where c is the ``clk_trig`` edge that takes
+the last track and r the first edge at which ``rst_trig_n`` is seen high after
+its last assertion.
+
 Reset lengths
 -------------
 

@@ -88,6 +88,11 @@ makes no progress.
        opening angle, the first pass's turn and chord angles, the vertex
        direction of each track) just below, on or just above a tie, kept only
        where rounding that step the other way changes the result
+   * - ``test=drain``
+     - six events whose pairs all form in tile 0 and pass, each checked for
+       the exact cycles from its last track to its result header
+       (specification, Event timeline), the last pair meeting every turn of
+       the engine count
 
 The testbench also checks the port protocols: no transfer while a reset holds
 a port, data held while stalled, ``res_last`` where the header's pair count
@@ -153,19 +158,27 @@ These mutants of that draw survive:
      - A clock gate left open changes power only, which no port shows.
 
 The tile's own draw (``signoff run signoff/dtf_tile.toml --only mutants``,
-runs ``test=workload``, ``test=tables`` and ``test=rounding`` of the top's
-testbench) catches 27 of 30 mutants over all modules (90%, bar 85%) and 13 of
-20 in control logic (65%, bar 70%). At ``-j 4`` the check takes 512 s of wall
-clock and 1,710 s of processor time. The rounding run caught four survivors of
-an earlier bench (the seed's tie, the ring's rounding constant and half tie,
-the finish's sine index).
+runs ``test=workload``, ``test=tables``, ``test=rounding`` and ``test=drain``
+of the top's testbench) catches 27 of 30 mutants over all modules (90%, bar
+85%) and 14 of 20 in control logic (70%, bar 70%). At ``-j 3`` the check takes
+408 s of wall clock. The rounding run caught four survivors of an earlier
+bench (the seed's tie, the ring's rounding constant and half tie, the finish's
+sine index).
 
-None of the ten survivors can fail a run of that testbench. Four change only
+The drain run catches the window's valid left out of ``tile_idle`` in
+``dtf_tile_ctrl.v``, which the other three runs leave alive. That mutant raises
+``coll_done`` in the cycle in which the last survivor enters the keeper, one
+cycle early. When tile 0 finishes an event last, the top's done detection, the
+merge and the result header then all come one cycle early, and the run checks
+the exact cycles from the last track to the result header of every event
+(specification, Event timeline).
+
+None of the nine survivors can fail a run of that testbench. Four change only
 which registers are clocked or loaded, and the testbench drives the top's
 ports alone, as sign-off requires. The mutants check also simulates the tile
 as one flat module with its internal nets renamed, so no hierarchical reference
-to a gate enable could be elaborated there. The other six change nothing that
-the interface allows you to see. The unit benches catch eight of the ten.
+to a gate enable could be elaborated there. The other five change nothing that
+the interface allows you to see. The unit benches catch eight of the nine.
 
 .. list-table::
    :header-rows: 1
@@ -196,13 +209,6 @@ the interface allows you to see. The unit benches catch eight of the ten.
        keeper starts empty and every operation keeps it in descending order
        (the ``descending`` assertion), so the mutant is equivalent. No bench
        can catch it.
-   * - ``dtf_tile_ctrl.v``: the window's valid left out of ``tile_idle``
-     - ``coll_done`` goes high in the same cycle as the last survivor
-       appears in the keeper, one cycle earlier than in the design. The
-       interface asks only that ``coll_done`` be high once every pair of the
-       event is in the keeper, which both meet, and the specification gives
-       no cycle for it (the drain in the event timeline is a measured
-       figure). The mutant is equivalent under the interface.
 
 An insertion and a pop never meet in a tile's keeper. The merge pops a tile
 only after every tile has raised ``coll_done``, so no result of that event is
@@ -216,9 +222,9 @@ the interface. The merge never inserts into its own keeper and pops it in one
 cycle either, so neither instance uses the logic for that case, and only the
 keeper's own bench exercises it.
 
-The control bar therefore stays one mutant short. Of the seven control
-survivors, two are power only, three are the insertion-and-pop case, one needs
-an unsorted keeper and one is the early ``coll_done``.
+The control bar is therefore met with no mutant to spare. Of the six control
+survivors, two are power only, three are the insertion-and-pop case and one
+needs an unsorted keeper.
 
 Earlier draws (RTL of commit 7681e45) also left alive an operand register of
 the finish's curvature magnitude loading in an empty slot (power only, caught

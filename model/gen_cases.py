@@ -23,6 +23,7 @@ OP_MARK = 0x13
 OP_WAIT_MARK = 0x14
 OP_SETTLE = 0x15
 OP_CHECK_PENDING = 0x16
+OP_CHECK_LATENCY = 0x17
 OP_CFG_WRITE = 0x20
 OP_CFG_READ = 0x21
 OP_CFG_READ_ID = 0x22
@@ -71,6 +72,11 @@ CFG_RESET_CYCLES = 4
 
 EVENT_PERIOD = 432
 MAX_TRACKS = 24
+
+# Cycles from the last track taken to the result header taken, for three positive tracks
+# in tile 0 and every pair passing, at one engine. The testbench adds the engine's turn.
+DRAIN_CYCLES = 205
+NEGATIVE_INTERVAL = 12
 
 FIELDS = [name for name, width, reset in model.CONFIG_FIELDS]
 WIDTHS = {name: width for name, width, reset in model.CONFIG_FIELDS}
@@ -184,6 +190,9 @@ class Run:
 
     def check_pending(self, expected_index):
         self.command(OP_CHECK_PENDING, expected_index + 1)
+
+    def check_latency(self, cycles):
+        self.command(OP_CHECK_LATENCY, cycles)
 
     # Resets
 
@@ -1079,6 +1088,26 @@ def tables(seed):
     run.write_files()
 
 
+def drain(seed):
+    run = Run("drain", seed, 20000)
+    rng = run.rng
+
+    # send events whose pairs all form in tile 0 and pass, one at a time
+    # The waits put the last pair at each of the four turns of the engine's count.
+    run.phase("drain")
+    for negatives, delay in ((1, 0), (2, 0), (5, 3), (24, 3), (3, 1), (24, 2)):
+        tracks = event_tracks(rng, 3, negatives, "physical", "alternate")
+        pairs = sum(len(words) for words in pair_words(tracks, run.registers))
+        if pairs != 3 * negatives:
+            raise ValueError("%s: a pair of the event fails a cut or the window" % run.name)
+        run.wait_output()
+        run.wait(delay)
+        run.send(tracks)
+        run.wait_output()
+        run.check_latency(DRAIN_CYCLES + NEGATIVE_INTERVAL * (negatives - 1) + min(pairs, 8))
+    run.write_files()
+
+
 # Rounding probes
 
 PROBE_ATTEMPTS = 50000
@@ -1261,6 +1290,7 @@ RUNS = {
     "tables": lambda: tables(8),
     "rounding": lambda: rounding(9),
     "cut_event": lambda: cut_event(10),
+    "drain": lambda: drain(11),
 }
 
 

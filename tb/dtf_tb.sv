@@ -14,6 +14,7 @@ module dtf_tb;
   localparam logic [7:0] OP_WAIT_MARK = 8'h14;
   localparam logic [7:0] OP_SETTLE = 8'h15;
   localparam logic [7:0] OP_CHECK_PENDING = 8'h16;
+  localparam logic [7:0] OP_CHECK_LATENCY = 8'h17;
   localparam logic [7:0] OP_CFG_WRITE = 8'h20;
   localparam logic [7:0] OP_CFG_READ = 8'h21;
   localparam logic [7:0] OP_CFG_READ_ID = 8'h22;
@@ -118,6 +119,9 @@ module dtf_tb;
   bit          finished = 1'b0;
   longint      cycle = 0;
   longint      mark_cycle = 0;
+  longint      release_cycle = -1;
+  longint      last_track_cycle = -1;
+  longint      last_header_cycle = -1;
 
   // Reset state
   int          trig_age = 0;
@@ -226,6 +230,9 @@ module dtf_tb;
 
   always @(posedge clk_trig) begin
     trig_age <= rst_trig_n ? 0 : trig_age + 1;
+    if (rst_trig_n && trig_age > 0) begin
+      release_cycle = cycle;
+    end
   end
 
   always @(posedge clk_cfg) begin
@@ -262,6 +269,7 @@ module dtf_tb;
       end
       if (trk_last) begin
         in_event_open = 1'b0;
+        last_track_cycle = cycle;
       end
       in_head++;
     end
@@ -331,6 +339,7 @@ module dtf_tb;
       if (packets < MAX_PACKETS) begin
         header_cycle[packets] = cycle;
       end
+      last_header_cycle = cycle;
       packets++;
     end
     if (res_last !== (packet_word == packet_length - 1)) begin
@@ -740,6 +749,24 @@ module dtf_tb;
     $display("FIGURE cycles_per_event %0d", rate);
   endtask
 
+  task automatic check_latency(input longint drain_cycles);
+    longint latency;
+    longint turn;
+    latency = last_header_cycle - last_track_cycle;
+
+    // add the wait for engine 0's turn, since the tile's four-cycle count runs free from the clk_trig reset
+    turn = ((release_cycle - last_track_cycle) % 4 + 4) % 4;
+    if (release_cycle < 0 || last_track_cycle < release_cycle || latency <= 0) begin
+      fail("no clk_trig reset, last track and result header in that order, so no drain latency to check");
+    end else if (latency != drain_cycles + turn) begin
+      fail($sformatf("drain latency from trk_last to the result header is %0d cycles, expected %0d (%0d and %0d for the engine's turn)",
+                     latency, drain_cycles + turn, drain_cycles, turn));
+    end else begin
+      $display("drain latency %0d cycles from trk_last to the result header (%0d and %0d for the engine's turn)",
+               latency, drain_cycles, turn);
+    end
+  endtask
+
   task automatic run_commands();
     logic [71:0] entry;
     logic [7:0]  op;
@@ -770,6 +797,7 @@ module dtf_tb;
             fail("the event had left before the configuration changed, so the case does not test a change during an event");
           end
         end
+        OP_CHECK_LATENCY: check_latency(longint'(arg));
         OP_CFG_WRITE: cfg_write(arg[37:32], arg[31:0]);
         OP_CFG_READ: cfg_read(arg[37:32], arg[31:0]);
         OP_CFG_READ_ID: cfg_read_id();
