@@ -42,13 +42,23 @@ set floorplan_top_layer M7
 # and those reach M6 only where the two cross. At pitches of 5.4 um on M5 and 10.8 um on
 # M6 and M7 the SRAM column dropped 5.9% on VSS and 2.4% on VDD (run r11), so the pitches
 # are halved.
+# With those pitches the tiles still read 4.5% on VDD (run r16). The drop analysis draws
+# each tile's current from the middle of each of its M5 pins, so the path that counts is
+# M7 down to M6, and along the tile's 0.12 um M5 straps from the nearest M6 crossing to
+# that middle. On the r16 grid, with the M5 resistance set to nothing the worst drop fell
+# from 14.4 to 1.9 mV, and with M6 and M7 set to nothing to 6.4 mV. M6 and M7 straps
+# therefore widen to 0.608 um (19 minimum widths, the widest odd multiple under the deck's
+# 640 nm limit) at 2.7 um, which puts an M6 crossing within 1.35 um of any point of a
+# tile's M5 straps: 0.83% on VDD and 1.03% on VSS in the same analysis of the new grid,
+# against 2.48% and 3.08% of the old one. M6 and M7 carry 24 and 1.3 mm of signal
+# wire at the top (r16), a few percent of what the remaining tracks hold.
 set pdn_strap_width 0.12
 set pdn_strap_spacing 0.072
 set pdn_strap_pitch 2.7
 set pdn_strap_offset 1.0
-set pdn_upper_width 0.288
+set pdn_upper_width 0.608
 set pdn_upper_spacing 0.096
-set pdn_upper_pitch 5.4
+set pdn_upper_pitch 2.7
 set pdn_upper_offset 2.0
 set pdn_upper_cut_pitch {0.08 0.08}
 
@@ -102,3 +112,13 @@ set eco_clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx
 set eco_setup_margin 5
 set eco_hold_margin 10
 set eco_max_passes 10
+# Far loads: the keeper's select nets, 54 mux inputs over 70 um on one BUFx24, kept
+# 377 ps of slew at their far pins (limit 320 ps at SS) through three rounds of slew
+# repair (run r16). A net with a pin over 288 ps (the limit less the 10% margin of the
+# slew repair) and at least 8 loads gets a BUFx6f for each 25 um square of loads beyond
+# 15 um of its driver.
+set eco_split_slew_bar_ps 288
+set eco_split_min_loads 8
+set eco_split_radius 15
+set eco_split_span 25
+set eco_split_buffer BUFx6f_ASAP7_75t_L

@@ -3,6 +3,8 @@
 # Each round extracts the routed wires and checks setup, hold, slew and capacitance. If
 # anything is left, it repairs with those parasitics:
 # - a buffer at every scan input port that meets logic directly;
+# - where the level sets a bar, a buffer for each group of far loads on a net whose far
+#   pins are over it;
 # - slew and capacitance, which with scan_en free in the flow SDC includes the scan
 #   enable's fanout;
 # - clock pins over the clock slew limit, by upsizing the buffer that drives them;
@@ -18,7 +20,7 @@ open_stage $build/5_route.odb 1
 set block [ord::get_db_block]
 set corners [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "SS"}]
 define_process_corner -ext_model_index 0 X
-set eco_rounds 3
+set eco_rounds 4
 
 # Extract the routed wires and check what is left
 # Returns the number of misses: negative setup or hold slack, and pins over a slew or
@@ -67,10 +69,86 @@ proc eco_net_pins {net} {
   return [lsort $pins]
 }
 
+# Split the far loads of nets whose routed wire gives their far pins too slow a slew
+# The ECO's slew repair works from its own wire estimate, which left a BUFx24 driving
+# 54 keeper mux inputs over 70 um of routed wire with 377 ps at the far pins (limit
+# 320 ps) after three rounds (run r16). Each net of at least min_loads loads with a load
+# over the bar gets one buffer for each square of the level's span that holds at least
+# two loads farther than the radius from its driver, at those loads' centroid; the
+# driver keeps the near loads. Nets with fewer loads are left to the slew repair: split
+# into single far loads, the spine's long nets and the scan enable got slower (run r17).
+proc eco_split_far_loads {bar_ps radius span cell min_loads} {
+  set inserted 0
+  foreach net [get_nets *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [sta::sta_to_db_pin $driver] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set over 0
+    set clock 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $bar_ps} {
+        set over 1
+      }
+    }
+    if {$clock || !$over || [llength $loads] < $min_loads} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+    set dx [ord::dbu_to_microns $dx]
+    set dy [ord::dbu_to_microns $dy]
+    set bins {}
+    foreach load $loads {
+      lassign $load pin x y
+      if {abs($x - $dx) + abs($y - $dy) <= $radius} {
+        continue
+      }
+      dict lappend bins [list [expr {int(floor($x / $span))}] [expr {int(floor($y / $span))}]] $load
+    }
+    set groups 0
+    foreach key [lsort [dict keys $bins]] {
+      set group [dict get $bins $key]
+      if {[llength $group] < 2} {
+        continue
+      }
+      incr groups
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach load $group {
+        lassign $load pin x y
+        lappend pins $pin
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set n [llength $group]
+      set location [list [format %.3f [expr {$sx / $n}]] [format %.3f [expr {$sy / $n}]]]
+      insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $pins \
+        -location $location -buffer_name eco_split
+      incr inserted
+    }
+    puts "eco: [get_full_name $net] split, $groups far groups of [llength $loads] loads"
+  }
+  return $inserted
+}
+
 # Repair and route again until the check is clean
 set round 0
 set misses [eco_check 5_eco_start]
 set port_buffers 0
+set split_buffers 0
 set clock_resized 0
 set changed 0
 set new_nets 0
@@ -113,6 +191,15 @@ while {$misses > 0 && $round < $eco_rounds} {
   }
   puts "eco: $port_buffers scan port buffers"
 
+  # Split the far loads of nets whose far pins are over the slew bar
+  # Split from the second round on, once the slew repair has had a round of its own
+  set split_buffers 0
+  if {[info exists eco_split_slew_bar_ps] && $round > 1} {
+    set split_buffers [eco_split_far_loads $eco_split_slew_bar_ps $eco_split_radius \
+      $eco_split_span $eco_split_buffer $eco_split_min_loads]
+  }
+  puts "eco: $split_buffers split buffers"
+
   # Repair slew and capacitance, the scan enable's fanout among them
   puts "eco: electrical repair"
   repair_design -slew_margin 10 -cap_margin 10
@@ -150,7 +237,11 @@ while {$misses > 0 && $round < $eco_rounds} {
 
   # Repair setup, then hold at the fast corner
   puts "eco: setup repair"
-  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_max_passes
+  # Leave pin swaps and gate clones out, because the incremental global route does not
+  # follow them: the hold repair after them stopped on RSZ-0074 (a net routed to 1 of
+  # its 7 pins) in a tile built with another thread count.
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_max_passes \
+    -skip_pin_swap -skip_gate_cloning
   puts "eco: hold repair"
   # Free the delay cells for hold repair alone
   # With them free, the slew repair took HB1xp67 as a repeater on a long wire of the top
@@ -235,6 +326,7 @@ set report [open $reports/5_eco.txt w]
 puts $report "rounds $round"
 puts $report "misses_left $misses"
 puts $report "port_buffers $port_buffers"
+puts $report "split_buffers $split_buffers"
 puts $report "clock_buffers_upsized $clock_resized"
 puts $report "nets_changed $changed"
 puts $report "nets_unrouted $unrouted"

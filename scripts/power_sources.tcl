@@ -1,12 +1,22 @@
 # Supply feed points of the top
-
-# Bumps stand on a regular array over the die. Each feeds the block through the chip's
-# upper mesh onto the nearest top-layer strap of its net, so the feed point is on that
-# strap at the bump's height.
+#
+# Bumps stand on a regular array over the die, VDD and VSS alternating half a pitch apart
+# along each row. Each bump lands on a square pad of the chip's upper metal, whose via
+# stacks reach every strap of its net on the top layer under the pad. The feed points
+# are therefore the crossings, under the pad, of the net's straps on the top layer
+# (SOURCE_LAYER, upright) with its straps on the layer below (CROSS_LAYER, level), where
+# the grid has its via arrays between the two.
+#
+# Environment: ODB, SOURCE_LAYER, CROSS_LAYER, BUMP_PITCH_X, BUMP_PITCH_Y, BUMP_PAD (the
+# pad's side, um) and OUT, the file that gets the [power] sources lines of the sign-off
+# configuration, one bump a line.
 set odb $::env(ODB)
 set layer $::env(SOURCE_LAYER)
+set cross_layer $::env(CROSS_LAYER)
 set pitch_x $::env(BUMP_PITCH_X)
 set pitch_y $::env(BUMP_PITCH_Y)
+set pad $::env(BUMP_PAD)
+set out [open $::env(OUT) w]
 
 read_db $odb
 set block [ord::get_db_block]
@@ -17,9 +27,10 @@ set die_y0 [expr {[$die yMin] / double($dbu)}]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 
-# Collect each net's straps on the layer
-proc net_straps {name} {
-  global block layer dbu
+# Collect a net's straps on a layer: centre line and extent, in um
+# Upright straps give {x y0 y1}, level ones {y x0 x1}.
+proc net_straps {name strap_layer upright} {
+  global block dbu
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "power_sources: net $name is missing"
@@ -27,43 +38,59 @@ proc net_straps {name} {
   set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer} {
         continue
       }
-      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      set x0 [expr {[$box xMin] / double($dbu)}]
+      set x1 [expr {[$box xMax] / double($dbu)}]
+      set y0 [expr {[$box yMin] / double($dbu)}]
+      set y1 [expr {[$box yMax] / double($dbu)}]
+      if {$upright && $y1 - $y0 > $x1 - $x0} {
+        lappend straps [list [expr {($x0 + $x1) / 2.0}] $y0 $y1]
+      } elseif {!$upright && $x1 - $x0 > $y1 - $y0} {
+        lappend straps [list [expr {($y0 + $y1) / 2.0}] $x0 $x1]
+      }
     }
   }
   if {[llength $straps] == 0} {
-    error "power_sources: net $name has no straps on $layer"
+    error "power_sources: net $name has no [expr {$upright ? "upright" : "level"}] straps on $strap_layer"
   }
   return $straps
 }
 
-# Place the bumps and drop each onto its net's nearest strap
-# VDD and VSS bumps alternate along each row, half a pitch apart.
+# Place the bumps and take every crossing of the net's straps under each pad
+set half [expr {$pad / 2.0}]
 foreach name {VDD VSS} offset {0.25 0.75} {
-  set straps [net_straps $name]
-  set points {}
+  set uprights [net_straps $name $layer 1]
+  set levels [net_straps $name $cross_layer 0]
+  set lines {}
+  set bumps 0
+  set feeds 0
   for {set y [expr {$die_y0 + $pitch_y / 2.0}]} {$y < $die_y1} {set y [expr {$y + $pitch_y}]} {
     for {set x [expr {$die_x0 + $offset * $pitch_x}]} {$x < $die_x1} {set x [expr {$x + $pitch_x}]} {
-      set best ""
-      foreach strap $straps {
-        lassign $strap strap_x strap_y0 strap_y1
-        if {$y < $strap_y0 || $y > $strap_y1} {
+      set points {}
+      foreach upright $uprights {
+        lassign $upright ux uy0 uy1
+        if {abs($ux - $x) > $half} {
           continue
         }
-        set distance [expr {abs($strap_x - $x)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $strap_x]
+        foreach level $levels {
+          lassign $level ly lx0 lx1
+          if {abs($ly - $y) > $half || $ly < $uy0 || $ly > $uy1 || $ux < $lx0 || $ux > $lx1} {
+            continue
+          }
+          lappend points [format {["%s", %.3f, %.3f]} $layer $ux $ly]
         }
       }
-      if {$best eq ""} {
-        error "power_sources: no $name strap on $layer crosses y = $y"
+      if {[llength $points] == 0} {
+        error "power_sources: no $name crossing under the pad at ($x, $y)"
       }
-      lappend points [format {["%s", %.3f, %.3f]} $layer [lindex $best 1] $y]
+      lappend lines "  [join $points {, }]"
+      incr bumps
+      incr feeds [llength $points]
     }
   }
-  puts "sources.$name = \[[join $points {, }]\]"
-  puts stderr "power_sources: $name has [llength $points] feed points"
+  puts $out "sources.$name = \[\n[join $lines ",\n"]\n\]"
+  puts "power_sources: $name has $bumps bumps and $feeds feed points"
 }
+close $out
