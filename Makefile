@@ -289,12 +289,25 @@ include mk/handoff.mk
 include mk/pictures.mk
 
 # Rebuild both levels to GDS, run the sign-off command on each, then the own measurements.
-# Every step runs even when an earlier one misses, and the target fails if any did.
+# Every step runs even when an earlier one misses, and the target fails if any did. Each
+# level's sign-off writes its exit code to a file of its own, so that under make -j 2 the
+# tile's sign-off runs while the top is laid out. SIGNOFF_JOBS sets the command's -j.
 SIGNOFF_BUILD ?= build/signoff
-.PHONY: signoff
-signoff: gds-tile views-tile gds-top
+SIGNOFF_JOBS ?= $(THREADS)
+.PHONY: signoff signoff-tile-rc signoff-top-rc
+signoff-tile-rc: gds-tile views-tile
+	@mkdir -p $(SIGNOFF_BUILD)
+	@signoff run signoff/dtf_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/dtf_tile; \
+	  echo $$? > $(SIGNOFF_BUILD)/dtf_tile.rc
+signoff-top-rc: gds-top signoff-tile-rc
+	@mkdir -p $(SIGNOFF_BUILD)
+	@signoff run signoff/dtf_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/dtf_top; \
+	  echo $$? > $(SIGNOFF_BUILD)/dtf_top.rc
+signoff: signoff-tile-rc signoff-top-rc
 	@status=0; \
-	signoff run signoff/dtf_tile.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/dtf_tile || status=1; \
-	signoff run signoff/dtf_top.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/dtf_top || status=1; \
+	for level in dtf_tile dtf_top; do \
+	  rc=$$(cat $(SIGNOFF_BUILD)/$$level.rc 2>/dev/null || echo missing); \
+	  echo "signoff: $$level exit code $$rc"; [ "$$rc" = 0 ] || status=1; \
+	done; \
 	$(MAKE) measure || status=1; \
 	exit $$status

@@ -187,22 +187,24 @@ run r15 the ``clk_trig`` port registers lie within 10.5 ps of a mean arrival of
 Supply
 ------
 
-The top's supply pins are its M7 straps, 0.288 um wide at a pitch of 5.4 um for
+The top's supply pins are its M7 straps, 0.608 um wide at a pitch of 2.7 um for
 each net, which run the full height of the die. You connect to them from M8.
 Below them the top's grid has M6 straps of the same width and pitch and M5
-straps 0.12 um wide at a pitch of 2.7 um. These pitches are half those of run
-r11, because the SRAMs' M4 supply pins reach the grid only where M5 straps
-cross them. The tiles and the SRAMs have no supply pin at the top's boundary.
-Their M5 straps and M4 pins are joined to the top's grid inside the block.
+straps 0.12 um wide at a pitch of 2.7 um. The tiles and the SRAMs have no supply
+pin at the top's boundary. Their M5 straps and M4 pins are joined to the top's
+grid inside the block.
 
 The drop analysis assumes that the chip feeds the block from a bump array of
 54 x 45 um over the die, with VDD and VSS bumps alternating half a pitch apart
-along each row, and that each bump reaches the nearest M7 strap of its net. On
-the grid of run r15 that gives 60 VDD and 55 VSS feed points, which the
-analysis takes as ideal sources. The drop in your bumps and upper metal down to
-those points is not part of the block's share. Each rail is allowed 3% static
-drop inside the block, shared out as below because the drops of the two levels
-add. The SRAMs are counted at 4 mW for each 256 x 64 and 3 mW for the 128 x 64.
+along each row. Each bump must land on a pad of about 16 x 16 um whose via
+stacks reach every M7 strap of its net under it. The analysis takes the
+crossings of those straps with the same net's M6 straps under each pad as ideal
+sources (60 VDD and 55 VSS bumps, 2,160 and 1,980 points). A bump that reaches
+only the nearest strap at one point reads about twice the drop, because the
+current then spreads out of a single strap. The drop in your bumps and upper
+metal down to those points is not part of the block's share. Each rail is
+allowed 3% static drop inside the block, shared out as below because the drops
+of the two levels add. The SRAMs are counted at 4 mW for each 256 x 64 and 3 mW for the 128 x 64.
 
 .. list-table:: Static drop, runs r14 (tile) and r15 (top)
    :header-rows: 1

@@ -297,11 +297,27 @@ No run reaches the points below, and none is excluded.
    * - ``dtf_reset_sync``: the reset bypass in test mode
      - The functional testbench holds ``test_mode`` low.
 
-Not run yet
------------
+Known weaknesses
+----------------
 
-Gate-level simulation, equivalence and every check on the routed
-layout wait for the routed databases. The project's own scripts for the
-gated-flop share, SLVT share, insertion delay and skew, flat timing, scan
-shift, power ratios and the four-state reset simulation are not yet run on a
-final netlist.
+- The tile's control mutants meet their bar with no mutant to spare (14 of
+  20). Of the six survivors, two change only which registers are clocked and
+  four need a stimulus that the tile's interface excludes or an unsorted keeper.
+- The drain run's latency rule holds for events with three positive tracks in
+  tile 0 only, and it takes the engine count's phase from the reset pin, so it
+  assumes that the reset synchronizer releases on its nominal edge. This holds
+  in every simulation, which has no metastability.
+- ``make unit-tile`` catches the power-only survivors from inside the tile, but
+  the mutants check does not run the unit benches.
+- Detailed routing depends on the thread count. A tile routed at 6 threads
+  started its ECO with 9 pins over the slew limit, where the same database
+  routed at 12 threads had none, so figures of a run hold for its own thread
+  count.
+- The ECO's slew repair estimates the nets that it changes from wire-load
+  models (EST-0027), not from the routed wires, and the far-load split covers
+  only nets of at least 8 loads. Each round's check reads the extracted routes,
+  so what is left is always counted.
+- The clock-tree scripts free the HB delay cells before their slew and setup
+  repair as well as their hold repair, so a tree stage can take an HB cell as a
+  repeater. In the final netlists of r14 and r17 every HB cell is named by a
+  hold repair or by the tree's balancing.
