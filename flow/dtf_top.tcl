@@ -46,19 +46,23 @@ set floorplan_top_layer M7
 # each tile's current from the middle of each of its M5 pins, so the path that counts is
 # M7 down to M6, and along the tile's 0.12 um M5 straps from the nearest M6 crossing to
 # that middle. On the r16 grid, with the M5 resistance set to nothing the worst drop fell
-# from 14.4 to 1.9 mV, and with M6 and M7 set to nothing to 6.4 mV. M6 and M7 straps
-# therefore widen to 0.608 um (19 minimum widths, the widest odd multiple under the deck's
-# 640 nm limit) at 2.7 um, which puts an M6 crossing within 1.35 um of any point of a
-# tile's M5 straps: 0.83% on VDD and 1.03% on VSS in the same analysis of the new grid,
-# against 2.48% and 3.08% of the old one. M6 and M7 carry 24 and 1.3 mm of signal
-# wire at the top (r16), a few percent of what the remaining tracks hold.
+# from 14.4 to 1.9 mV, and with M6 and M7 set to nothing to 6.4 mV. So M6 and M7 need
+# about twice the metal of r16 and crossings closer together. Run r17 widened them to
+# 0.608 um at 2.7 um (0.83% on VDD, 1.03% on VSS in an analysis of the grid alone), but
+# the kit has wide power vias between M5, M6 and M7 only for 0.288 um straps: a V5 or V6
+# must span its upper strap's width (V5.M6.AUX.2, V6.M7.AUX.2), and a stand-alone grid of
+# 0.608 um straps read 18 and 49 such errors where the same grid of 0.288 um straps read
+# none. The straps therefore keep 0.288 um and halve their pitch to 1.35 um: the same
+# share of each layer as 0.608 um at 2.7 um (43%), and an M6 crossing within 0.68 um of
+# any point of a tile's M5 straps. M6 and M7 carry 24 and 1.3 mm of signal wire at the
+# top (r16), a few percent of what the remaining tracks hold.
 set pdn_strap_width 0.12
 set pdn_strap_spacing 0.072
 set pdn_strap_pitch 2.7
 set pdn_strap_offset 1.0
-set pdn_upper_width 0.608
+set pdn_upper_width 0.288
 set pdn_upper_spacing 0.096
-set pdn_upper_pitch 2.7
+set pdn_upper_pitch 1.35
 set pdn_upper_offset 2.0
 set pdn_upper_cut_pitch {0.08 0.08}
 
