@@ -187,7 +187,7 @@ run r15 the ``clk_trig`` port registers lie within 10.5 ps of a mean arrival of
 Supply
 ------
 
-The top's supply pins are its M7 straps, 0.608 um wide at a pitch of 2.7 um for
+The top's supply pins are its M7 straps, 0.288 um wide at a pitch of 1.35 um for
 each net, which run the full height of the die. You connect to them from M8.
 Below them the top's grid has M6 straps of the same width and pitch and M5
 straps 0.12 um wide at a pitch of 2.7 um. The tiles and the SRAMs have no supply
@@ -199,7 +199,7 @@ The drop analysis assumes that the chip feeds the block from a bump array of
 along each row. Each bump must land on a pad of about 16 x 16 um whose via
 stacks reach every M7 strap of its net under it. The analysis takes the
 crossings of those straps with the same net's M6 straps under each pad as ideal
-sources (60 VDD and 55 VSS bumps, 2,160 and 1,980 points). A bump that reaches
+sources (60 VDD and 55 VSS bumps, 8,496 and 7,920 points). A bump that reaches
 only the nearest strap at one point reads about twice the drop, because the
 current then spreads out of a single strap. The drop in your bumps and upper
 metal down to those points is not part of the block's share. Each rail is

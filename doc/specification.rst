@@ -702,19 +702,19 @@ Power grid
 The tile has M1 and M2 rails under every row and M5 straps (0.12 um wide,
 5.4 um pitch) across the core, and its supply pins are those M5 straps. The top
 has the same rails, M5 straps at half the tile's pitch (2.7 um) over its own
-logic, and M6 and M7 straps 0.608 um wide at a pitch of 2.7 um for each net
+logic, and M6 and M7 straps 0.288 um wide at a pitch of 1.35 um for each net
 over the whole die. The M6 straps join every tile's M5 straps from above, and
 the top's M5 straps run over the SRAMs' M4 supply pins, which reach the grid
 only where those straps cross them.
 
-The M6 and M7 width is the widest that the kit allows below its 640 nm limit
-(an odd multiple of the 32 nm minimum width). The pitch follows from the way
-the drop analysis loads a hardened tile. It draws each tile's current from the
-middle of each of the tile's M5 pins, so the current runs along the 0.12 um
-straps from the nearest M6 crossing to that point. At a pitch of 2.7 um every
-point of a tile strap lies within 1.35 um of a crossing. The M6 and M7 straps
-then take about half of those layers' tracks, while the top's signal wires use
-a few percent of them.
+The M6 and M7 width is the one for which the kit has wide power vias between
+M5, M6 and M7: a V5 or V6 must span the width of the strap above it, so wider
+straps would break the via rules. The pitch follows from the way the drop
+analysis loads a hardened tile. It draws each tile's current from the middle of
+each of the tile's M5 pins, so the current runs along the 0.12 um straps from
+the nearest M6 crossing to that point. At a pitch of 1.35 um every point of a
+tile strap lies within 0.68 um of a crossing. The M6 and M7 straps then take
+43% of those layers, while the top's signal wires use a few percent of them.
 
 The block is fed from the chip's bump array through the chip's own upper
 metal. The sign-off drop analysis takes its sources from a bump array of
@@ -722,7 +722,7 @@ metal. The sign-off drop analysis takes its sources from a bump array of
 along each row. Each bump lands on a pad 16 um square whose via stacks reach
 every M7 strap of its net under it, so the feed points are the crossings of
 those M7 straps with the same net's M6 straps under the pad (60 VDD and 55 VSS
-bumps, 2,160 and 1,980 feed points, written by the feed-point script from the
+bumps, 8,496 and 7,920 feed points, written by the feed-point script from the
 top's grid). The static drop at the top must stay within 1.5% of the supply,
 and the tile's own drop, from its M5 pins, within the other 1.5% of the 3% that
 each rail is allowed.
