@@ -1,0 +1,83 @@
+r18: both levels from a clean checkout, and the top's grid at the kit's via rules
+================================================================================
+
+Run r18 is one ``make -j 2 signoff THREADS=8 SIGNOFF_JOBS=7`` in a fresh clone
+of the repository with an empty build folder: synthesis to GDS and views of the
+tile, its sign-off while the top is laid out, the top to GDS, its sign-off, and
+``make measure``. Both levels are built with the RTL of commit 2d60b8e. Its
+databases are the ones that every figure of the README, the integration notes
+and the release note now comes from.
+
+How it ran
+----------
+
+The clone was made at commit 4388934. Two commits reached it by a fast-forward
+pull while the tile was being built, before any file that they change was read:
+
+- 409ac73 (top grid, below) before the top's synthesis started;
+- 0eb4310 (the top's feed points, generated from the new grid of this run's own
+  power-grid stage) before the top's sign-off started.
+
+Neither touches a file of the tile's flow, so the run equals a clean run of
+0eb4310. The build folder and the checkout were otherwise untouched. The tile
+was routed at 8 threads where r14 used 12, so its detailed route and ECO differ
+from r14; every stage up to global routing gave the same figures as r14.
+
+The top's grid and the kit's via rules
+--------------------------------------
+
+Run r17 widened the top's M6 and M7 straps to 0.608 um at 2.7 um for its static
+drop, but its sign-off was cut off before DRC. The kit's technology LEF has wide
+power vias between M5, M6 and M7 (``M6_M5widePWR1p152``, ``M7_M6widePWR1p152``)
+only for 0.288 um straps, and the rule deck wants each V5 and V6 to span the
+width of the strap above it:
+
+.. code-block:: text
+
+   V6.M7.AUX.2 : V6 must exactly be the same width as M7 along the direction perpendicular to the M7 length
+
+The grid probe (``scripts/probes/grid_probe.sh``, a design experiment, not a
+sign-off check) builds the top's grid with pdngen on a 30 um die and runs the
+platform's rule deck on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 and M7 straps
+     - V5.M6.AUX.2
+     - V6.M7.AUX.2
+     - Other
+   * - 0.608 um at 2.7 um (r17)
+     - 18
+     - 49
+     - 3 at the origin
+   * - 0.288 um at 2.7 um
+     - 2 at the origin
+     - 0
+     - 3 at the origin
+   * - 0.288 um at 1.35 um (r18)
+     - 2 at the origin
+     - 0
+     - 3 at the origin
+
+The five markers at the origin lie on the via masters, which the probe's stream
+holds as cells of their own; they appear with every grid. So r18 keeps 0.288 um
+straps and halves their pitch to 1.35 um, which gives each layer the same share
+of metal as 0.608 um at 2.7 um (43%) and puts an M6 crossing within 0.68 um of
+any point of a tile's M5 straps. With the pad model of r17 the feed-point script
+now finds 8,496 VDD and 7,920 VSS points under 60 and 55 bump pads.
+
+Tile
+----
+
+.. code-block:: text
+
+   4_cts: worst slack -1.8 ps, TNS -5.8 ps
+   5_1_grt: worst slack -58.4 ps, TNS -5164.8 ps
+   5_eco_start: setup worst slack -20.6 ps, hold worst slack 7.1 ps, 6 pins over a slew or capacitance limit
+   5_eco_round1: setup worst slack 0.7 ps, hold worst slack 12.9 ps, 0 pins over a slew or capacitance limit
+   SIGNOFF PASS dtf_tile: 28 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels
+
+The lock check reads N/A in the clone, which has no lock beside it. The tile's
+release run was made from the project's own checkout on the same build folder
+(below), where the lock is compared.
