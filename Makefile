@@ -290,11 +290,12 @@ include mk/pictures.mk
 
 # Rebuild both levels to GDS, run the sign-off command on each, then the own measurements.
 # Every step runs even when an earlier one misses, and the target fails if any did. Each
-# level's sign-off writes its exit code to a file of its own, so that under make -j 2 the
-# tile's sign-off runs while the top is laid out. SIGNOFF_JOBS sets the command's -j.
+# level's sign-off and the measurements write their exit code to a file of their own, so
+# that under make -j 3 the tile's sign-off runs while the top is laid out, and the
+# measurements run beside the top's sign-off. SIGNOFF_JOBS sets the command's -j.
 SIGNOFF_BUILD ?= build/signoff
 SIGNOFF_JOBS ?= $(THREADS)
-.PHONY: signoff signoff-tile-rc signoff-top-rc
+.PHONY: signoff signoff-tile-rc signoff-top-rc signoff-measure-rc
 signoff-tile-rc: gds-tile views-tile
 	@mkdir -p $(SIGNOFF_BUILD)
 	@signoff run signoff/dtf_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/dtf_tile; \
@@ -303,11 +304,13 @@ signoff-top-rc: gds-top signoff-tile-rc
 	@mkdir -p $(SIGNOFF_BUILD)
 	@signoff run signoff/dtf_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/dtf_top; \
 	  echo $$? > $(SIGNOFF_BUILD)/dtf_top.rc
-signoff: signoff-tile-rc signoff-top-rc
+signoff-measure-rc: gds-top views-tile
+	@mkdir -p $(SIGNOFF_BUILD)
+	@$(MAKE) measure; echo $$? > $(SIGNOFF_BUILD)/measure.rc
+signoff: signoff-tile-rc signoff-top-rc signoff-measure-rc
 	@status=0; \
-	for level in dtf_tile dtf_top; do \
-	  rc=$$(cat $(SIGNOFF_BUILD)/$$level.rc 2>/dev/null || echo missing); \
-	  echo "signoff: $$level exit code $$rc"; [ "$$rc" = 0 ] || status=1; \
+	for step in dtf_tile dtf_top measure; do \
+	  rc=$$(cat $(SIGNOFF_BUILD)/$$step.rc 2>/dev/null || echo missing); \
+	  echo "signoff: $$step exit code $$rc"; [ "$$rc" = 0 ] || status=1; \
 	done; \
-	$(MAKE) measure || status=1; \
 	exit $$status

@@ -473,56 +473,64 @@ view, and make stops on any failure. A missing or unreadable view fails.
      - read onto the annotated netlist with at least one clock, function mode
        at each corner and shift mode at SS on the netlist with supplies
 
-``make check-bad-handoff`` feeds damaged copies of the tile's views to the same
-read-backs and expects each one to fail: a LEF cut short, a LEF without the pin
-``scan_out[1]``, a missing FF Liberty, the SS Liberty renamed as FF, the same
-with the FF operating point written into its header, a GDS cut short, a
-missing GDS and a SPEF cut short.
-
 What was read back
 ~~~~~~~~~~~~~~~~~~
 
-The read-back has been run on the tile only. ``make handoff-tile`` read the
-final database and GDS of run r14 (``6_final.odb`` and ``6_final.gds``, 244,092
-instances with fill), wrote every view from them and read each one back.
-Every read-back line reads ``readback: PASS``.
+``make handoff`` read the final databases and GDS of run r18 (tile: 244,046
+instances with fill; top: 541,803 instances with the tiles' cells counted once
+a tile), wrote every view from them and read each one back. All 17 read-backs
+of each level print ``readback: PASS``.
 
-.. list-table:: Tile read-back, run r14
+.. list-table:: Read-back, run r18
    :header-rows: 1
 
    * - View
-     - Read back
-   * - ``dtf_tile.lef``
-     - 138.618 x 104.490 um as the die, 149 pins with VDD and VSS as in the
-       database, pins on M5, M1 to M5 blocked
-   * - ``dtf_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - 0.63 V and 100 C, 0.7 V and 25 C, 0.77 V and 0 C, 149 pins, 68
-       clock-to-output, 78 setup and 78 hold arcs, worst clock to output
-       503.0, 371.1 and 296.7 ps (``scan_out[1]``)
-   * - ``dtf_tile.gds``
+     - ``dtf_tile``
+     - ``dtf_top``
+   * - LEF
+     - 138.618 x 104.490 um as the die, 149 pins with VDD and VSS, pins on
+       M5, M1 to M5 blocked
+     - 631.530 x 233.550 um as the die, 251 pins with VDD and VSS, pins on
+       M4, M5 and M7, M1 to M7 blocked
+   * - Liberty at SS, TT and FF
+     - 0.63 V and 100 C, 0.7 V and 25 C, 0.77 V and 0 C; 149 pins, 68
+       clock-to-output, 78 setup and 78 hold arcs; worst clock to output
+       502.8, 371.3 and 297.3 ps (``scan_out[1]``)
+     - same operating points; 251 pins, 107 clock-to-output, 94 setup and
+       91 hold arcs; worst clock to output 1,491.5, 1,185.7 and 1,003.1 ps
+       (``scan_out[15]``, a shift-mode output)
+   * - GDS
      - top cell ``dtf_tile`` on the die, 133 cells, metal on M1 to M5
-   * - ``dtf_tile.v``, ``dtf_tile_pg.v``
-     - 147 and 149 ports, 244,092 instances linked, only the 7 filler and tap
+     - top cell ``dtf_top`` on the die, 161 cells, metal on M1 to M7
+   * - Netlists
+     - 147 and 149 ports, 244,046 instances linked, only the 7 filler and tap
        masters without timing
-   * - ``dtf_tile_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - 86 drivers without parasitics (88 on the netlist with supplies), none of
-       them with a load
-   * - ``dtf_tile_func.sdc``, ``dtf_tile_shift.sdc``
-     - ``clk_trig``, read at SS, TT and FF in function mode and at SS in shift
-       mode
+     - 249 and 251 ports, 541,803 instances linked, only the 7 filler and tap
+       masters without timing
+   * - SPEF at SS, TT and FF
+     - 86 drivers without parasitics (88 on the netlist with supplies), none
+       of them with a load
+     - 62 drivers without parasitics (64 on the netlist with supplies), none
+       of them with a load
+   * - SDC, function mode
+     - setup +0.7, +293.9, +425.6 ps and hold +28.9, +20.5, +12.9 ps at SS,
+       TT and FF
+     - setup +7.8, +198.6, +282.7 ps and hold +23.7, +17.5, +11.7 ps at SS,
+       TT and FF
+   * - SDC, shift mode at SS
+     - setup +9,264.0 ps, hold +45.5 ps
+     - setup +926.0 ps, hold +39.0 ps
 
-The function-mode sessions of the read-back time the tile at SS with setup
-slack of +0.6 ps and hold slack of +28.3 ps, which match the SS figures of the
-tile's own sign-off in run r14. ``make check-bad-handoff`` was last run on
-views of a routed tile database from before the ECO stage, where it failed each
-of its eight damaged views with a ``readback: FAIL`` line. It has not been run
-on the views of run r14.
+The function-mode slacks of the read-back equal the setup figures of each
+level's own sign-off of run r18 (tile +0.7 ps, top +7.8 ps at SS). The supply
+ports of the netlist with supplies carry no parasitics and are left out of the
+SPEF's check.
 
-The top's views of run r16 were handed off and read back in the same way, and
-all 17 read-backs pass: the LEF (631.530 x 233.550 um, 251 pins), the Liberty at
-SS, TT and FF, the GDS, both netlists, the SPEF of each corner and both modes'
-SDCs. The supply ports of the netlist with supplies carry no parasitics and are
-left out of the SPEF's check.
+``make check-bad-handoff`` feeds damaged copies of the tile's views of run r18
+to the same read-backs, and each of its eight damaged views gave a
+``readback: FAIL`` line (a LEF cut short, a LEF without ``scan_out[1]``, a
+missing FF Liberty, the SS Liberty renamed as FF, the same with the FF operating
+point in its header, a GDS cut short, a missing GDS and a SPEF cut short).
 
 Open items
 ----------

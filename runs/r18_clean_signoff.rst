@@ -81,3 +81,38 @@ Tile
 The lock check reads N/A in the clone, which has no lock beside it. The tile's
 release run was made from the project's own checkout on the same build folder
 (below), where the lock is compared.
+
+Top
+---
+
+The top was synthesized, placed and given its designed tree against the tile's
+views of this run. Global routing read no overflow (M6 5.1%, M7 0.2% of their
+remaining capacity), and the ECO needed three rounds; its second split the two
+largest far-load nets (67 and 58 loads, seven buffers):
+
+.. code-block:: text
+
+   cts_top: repaired flat_insertion_ps 544.8 skew_ps 59.6
+   4_cts: worst slack 6.5 ps, TNS 0.0 ps
+   5_1_grt_repair: worst slack 0.3 ps, TNS 0.0 ps
+   5_eco_start: setup worst slack -38.1 ps, hold worst slack 4.0 ps, 79 pins over a slew or capacitance limit
+   5_eco_round1: setup worst slack 3.5 ps, hold worst slack 6.8 ps, 5 pins over a slew or capacitance limit
+   5_eco_round2: setup worst slack 0.7 ps, hold worst slack 10.8 ps, 1 pins over a slew or capacitance limit
+   5_eco_round3: setup worst slack 7.8 ps, hold worst slack 11.3 ps, 0 pins over a slew or capacitance limit
+
+Its sign-off passed every check that judges the design, DRC and the static drop
+among them, and failed only the record, whose figures were those of r16:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2001 s
+   PASS  ir           2 of 2 items passed, 3258 s
+   FAIL  record       21 of 22 items passed, 0 s
+           fail wire_length_um: 2.4797e+05, recorded as 2.561e+05 (within 5.12e+03)
+   SIGNOFF FAIL dtf_top (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The static drop reads 0.66% on VDD (4.63 mV in ``u_tile1``) and 0.87% on VSS
+(6.07 mV at ``u_sram_res``), against 1.5%. With four times the feed points of
+r17 the drop analysis took 54 minutes of the run. The figures of both levels
+were then recorded from this run's databases (``signoff run --only ... --record``
+on the checks that give them) and committed in ``runs/signoff.csv``.

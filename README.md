@@ -132,7 +132,7 @@ Main targets:
 
     make gds-tile views-tile                             # tile to GDS and views, one database per stage in build/dtf_tile/
     make gds-top                                         # top to GDS, in build/dtf_top/
-    make -j 2 signoff                                      # both levels from scratch, sign-off and own measurements (outside CI)
+    make -j 3 signoff                                      # both levels from scratch, sign-off and own measurements (outside CI)
     make measure                                         # own measurements on the final netlists
     make handoff                                         # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, read back
     make picture-clock CLOCK_PICTURE_ODB=...             # SVG of a level's clock tree
