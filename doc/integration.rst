@@ -4,17 +4,16 @@ STRUMA-DTF integration
 You place ``dtf_top`` as one hard macro, once for each event stream, so the
 ASIC holds two. It contains eight instances of the hardened tile ``dtf_tile``
 and three SRAM macros, and runs on ``clk_trig`` at 962 MHz with a register port
-on ``clk_cfg`` at 50 MHz. The block is not signed off yet. The tile's own
-sign-off of run r14 reads SIGNOFF OPEN, on its control mutants alone. The top's
-sign-off of run r16 reads SIGNOFF OPEN, on static drop, data slew and the
-tile's open run. The misses that affect you are listed under
-`Open items`_, and what the ports do is specified in the interface document.
+on ``clk_cfg`` at 50 MHz. Both levels of run r18 are signed off: the release
+runs of the sign-off read SIGNOFF PASS for the tile (29 checks) and for the top
+(30 checks). What remains for you to allow for is listed under `Open items`_,
+and what the ports do is specified in the interface document.
 
 Outline and layers
 ------------------
 
-Both outlines are fixed in the floorplan stage of their level, and runs r14
-(tile) and r15 (top) were built on them. Each core is a whole number of
+Both outlines are fixed in the floorplan stage of their level, and run r18
+built both levels on them. Each core is a whole number of
 sites (0.054 um) and rows (0.27 um), with a margin of the same width on every
 side.
 
@@ -53,7 +52,7 @@ Pins
 
 Every signal pin of the top lies on the west, east or south edge. Pins are
 0.384 um apart. Coordinates are from the lower left corner of the top in R0, as
-placed in run r15.
+placed in run r18.
 
 .. list-table::
    :header-rows: 1
@@ -86,9 +85,9 @@ placed in run r15.
    * - ``VDD``, ``VSS``
      - whole die
      - M7
-     - 116 straps of each net, see `Supply`_
+     - 463 straps of VDD and 464 of VSS, see `Supply`_
 
-The tile of run r14 has its 147 signal pins on M5 along the edge that faces the
+The tile of run r18 has its 147 signal pins on M5 along the edge that faces the
 spine, and its supply pins are 26 M5 straps of each net.
 
 Clocks
@@ -114,21 +113,21 @@ between them passes a two-stage synchronizer inside the block.
      - 10 ns
 
 The block builds its own clock trees, and you see their insertion delay at the
-pins. Both levels have designed trees (runs, record of r13 to r15). In the tile
+pins. Both levels have designed trees (runs, record of r13 to r16). In the tile
 every clock gate is cloned over clusters of at most 20 registers and every leaf
 net is balanced with delay cells. In the top a trunk of repeaters runs from the
 ``clk_trig`` pin through a hub and an H-tree to one tap for each tile column,
 and the top's own registers hang on a tree of the same kind as the tile's. The
-tile of run r14 clocks its registers 210.8 to 241.2 ps after its pin at SS in
+tile of run r18 clocks its registers 210.8 to 241.2 ps after its pin at SS in
 the placement estimate. Routed, its own sign-off reads a mean arrival of
-193.6 ps at SS, 147.6 ps at TT and 123.5 ps at FF, with every port register
-within 22.7 ps of that mean.
+193.4 ps at SS, 147.6 ps at TT and 123.4 ps at FF, with every port register
+within 22.8 ps of that mean.
 
 The table gives the late arrival of the rising edge at the block's flip-flops
-from each clock pin, measured flat over the top of run r15 and the tile of run
-r14 on their final netlists with extracted parasitics (``make measure``).
+from each clock pin, measured flat over both levels of run r18 on their final
+netlists with extracted parasitics (``make measure``).
 
-.. list-table:: Clock arrival from the pin, runs r15 (top) and r14 (tile)
+.. list-table:: Clock arrival from the pin, run r18
    :header-rows: 1
 
    * - Clock
@@ -139,50 +138,50 @@ r14 on their final netlists with extracted parasitics (``make measure``).
      - Skew (ps)
    * - ``clk_trig``
      - SS
-     - 485.8
-     - 517.3
-     - 545.5
-     - 59.7
+     - 503.3
+     - 525.7
+     - 554.6
+     - 51.2
    * - ``clk_trig``
      - TT
-     - 387.5
-     - 409.9
-     - 439.1
-     - 51.6
+     - 396.0
+     - 416.9
+     - 445.1
+     - 49.1
    * - ``clk_trig``
      - FF
-     - 328.2
-     - 350.0
-     - 380.3
-     - 52.1
+     - 334.4
+     - 356.0
+     - 385.2
+     - 50.8
    * - ``clk_cfg``
      - SS
-     - 109.9
-     - 123.2
-     - 130.7
-     - 20.7
+     - 121.6
+     - 131.2
+     - 137.5
+     - 15.9
    * - ``clk_cfg``
      - TT
-     - 82.1
-     - 93.4
-     - 101.0
-     - 18.9
+     - 91.8
+     - 99.2
+     - 104.6
+     - 12.8
    * - ``clk_cfg``
      - FF
-     - 67.8
-     - 78.5
-     - 86.6
-     - 18.7
+     - 75.8
+     - 83.2
+     - 88.2
+     - 12.4
 
 The specification allows at most 595 ps of insertion and 100 ps of skew on
-``clk_trig``, which run r15 meets at every corner. The same measurement times
-both levels flat with positive slack at every corner, the worst being +0.6 ps
-of setup at SS and +10.6 ps of hold at FF.
+``clk_trig``, which run r18 meets at every corner. The same measurement times
+both levels flat with positive slack at every corner, the worst being +0.7 ps
+of setup at SS and +11.3 ps of hold at FF.
 
 Balance the registers on your side of the track and result ports to the mean
 arrival, because the port budgets count from it. In the top's own sign-off of
-run r15 the ``clk_trig`` port registers lie within 10.5 ps of a mean arrival of
-470.3 ps at SS, 372.5 ps at TT and 317.3 ps at FF.
+run r18 the ``clk_trig`` port registers lie within 13.4 ps of a mean arrival of
+489.9 ps at SS, 389.6 ps at TT and 332.6 ps at FF.
 
 Supply
 ------
@@ -206,23 +205,21 @@ metal down to those points is not part of the block's share. Each rail is
 allowed 3% static drop inside the block, shared out as below because the drops
 of the two levels add. The SRAMs are counted at 4 mW for each 256 x 64 and 3 mW for the 128 x 64.
 
-.. list-table:: Static drop, runs r14 (tile) and r15 (top)
+.. list-table:: Static drop, run r18
    :header-rows: 1
 
    * - Level
      - Share of the supply
      - VDD
      - VSS
-   * - ``dtf_tile``, from its M5 pins (r14)
+   * - ``dtf_tile``, from its M5 pins
      - 1.5%
-     - 0.24% (1.7 mV)
-     - 0.23% (1.6 mV)
-   * - ``dtf_top``, from the feed points (r15)
+     - 0.24% (1.69 mV)
+     - 0.22% (1.57 mV)
+   * - ``dtf_top``, from the feed points
      - 1.5%
-     - 4.50% (missed, 31.5 mV at x = 261.292, y = 56.398 um, inside
-       ``u_tile5``)
-     - 4.98% (missed, 34.9 mV at x = 12.520, y = 116.256 um, at
-       ``u_sram_res``)
+     - 0.66% (4.63 mV in ``u_tile1``)
+     - 0.87% (6.07 mV at ``u_sram_res``)
 
 Port budgets
 ------------
@@ -333,7 +330,7 @@ between loads. Every flip-flop except those of the synchronizers is a scan
 flip-flop, every clock gate takes ``scan_en`` on its test enable, and no chain
 mixes the two clocks.
 
-.. list-table:: Chains of runs r14 (tile) and r15 (top)
+.. list-table:: Chains of run r18
    :header-rows: 1
 
    * - Chains
@@ -365,7 +362,7 @@ mixes the two clocks.
 A full load therefore takes 3,770 shift cycles. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. The chains hold all 63,466 scan
 flip-flops. The scan shift simulation of ``make measure`` traced them on the
-final netlists of runs r15 and r14 and shifted a pattern through all 18 in
+final netlists of run r18 and shifted a pattern through all 18 in
 3,834 cycles without a wrong bit.
 
 Estimates
@@ -535,34 +532,28 @@ point in its header, a GDS cut short, a missing GDS and a SPEF cut short).
 Open items
 ----------
 
-These misses of runs r14 (tile) and r15 and r16 (top) stand in the sign-off's
-pending list. Run r15 also failed DRC on 24 markers of rule M6.W.3 on the
-trunk's double-width wires, and run r16, with a trunk rule of plain width, is
-clean. The ones marked
-for you change what your side must allow for until they are closed.
+The sign-off's pending list is empty: every check of both levels passes in run
+r18. What follows is not a sign-off miss, but changes what your side must allow
+for or what the figures rest on.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
-     - For you
-   * - Static drop of the top
-     - 4.50% on VDD (31.5 mV, every tile 28 to 32 mV, ``u_tile5`` worst) and
-       4.98% on VSS (34.9 mV at ``u_sram_res``), limit 1.5%, run r15
-     - the block takes more than its 3% of the supply, see `Supply`_
-   * - Data slew of the top
-     - 28 pins over the 320 ps limit at SS and TT and 30 at FF, worst 402 ps
-       at FF on the select nets of the merge's keeper, run r16 (r15: 12 and
-       17)
-     -
-   * - Control mutants of the tile
-     - 65% caught (bar 70%), run r14
-     -
-   * - Levels check of the top
-     - open while the tile's own run is open (control mutants only, run r14)
-     -
-
-In run r15 the top's own setup (+6.6 ps at SS), hold (+9.6 ps at FF), clock and
-gate-level simulation checks found no miss. They failed in that run only
-because the pending list then still named them, and those rows are removed.
+     - What it means for you
+   * - The SRAM views are typical only (`Estimates`_)
+     - timing to and from the SRAMs at SS and FF, their power and their share
+       of the drop are estimates; check them again when characterized views
+       exist
+   * - The drop analysis assumes bumps on 16 um pads at 54 x 45 um
+       (`Supply`_)
+     - a sparser array, or bumps that reach only one strap, read about twice
+       the drop
+   * - Setup at SS has +0.7 ps of margin in the tile and +7.8 ps at the top
+     - a slower clock edge or longer port wiring on your side than the port
+       budgets allow has no margin to take from
+   * - The tile has 56,781 synthesized cells, 9% over the 52,000 of its size
+       limit's planning figure (the size check allows 78,000)
+     - none; the outline and power figures already include it
+   * - Detailed routing depends on the thread count (run record r18)
+     - the views belong to the databases of run r18, routed at 8 threads

@@ -608,14 +608,14 @@ Power by workload
 -----------------
 
 The table gives the standard-cell power of both levels in the testbench's three
-workloads, from the final netlists of runs r14 (tile) and r15 (top) with their
+workloads, from the final netlists of run r18 (both levels) with their
 extracted parasitics, at TT (0.70 V, 25 C). Activity comes from the Verilator
 SAIF of ``test=workload`` (full load) and ``test=quarter`` (quarter load, then
 idle), and every cell pin of both levels took activity from the trace. The SRAMs
 count at their fixed figures of 4 mW for each 256 x 64 and 3 mW for the
 128 x 64 macro. ``make measure`` writes the table.
 
-.. list-table:: Power by level at TT, runs r14 and r15
+.. list-table:: Power by level at TT, run r18 (commit 14d0aa9)
    :header-rows: 1
 
    * - Workload
@@ -628,27 +628,27 @@ count at their fixed figures of 4 mW for each 256 x 64 and 3 mW for the
      - Share of full load
    * - Idle
      - 0.290
-     - 2.319
-     - 1.670
-     - 3.989
+     - 2.316
+     - 1.766
+     - 4.083
      - 11.0
-     - 14.989
-     - 2.1% (limit 15%)
+     - 15.083
+     - 2.2% (limit 15%)
    * - Quarter load
      - 6.347
-     - 50.775
-     - 2.693
-     - 53.468
+     - 50.773
+     - 2.790
+     - 53.563
      - 11.0
-     - 64.468
+     - 64.563
      - 28.6% (limit 40%)
    * - Full load
-     - 22.952
-     - 183.613
-     - 3.366
-     - 186.978
+     - 22.951
+     - 183.611
+     - 3.459
+     - 187.070
      - 11.0
-     - 197.978
+     - 198.070
      - 100%
 
 At quarter load tiles 0 to 3 take 12.3 to 12.4 mW each, and tiles 4 to 7 stay

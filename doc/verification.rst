@@ -260,7 +260,8 @@ state machines, which Verilator removes. The table gives the sign-off count.
      - 99.6% (1,227 of 1,232)
      - 98.9% (947 of 958)
 
-The counts come from the sign-off runs of r15 (top) and r14 (tile), on the RTL
+The counts come from the sign-off runs of r18 at both levels (the same counts as
+r15 and r14), on the RTL
 of commit 2d60b8e, whose arming counters add lines to every checked unit.
 
 No run reaches the points below, and none is excluded.

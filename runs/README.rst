@@ -208,6 +208,39 @@ something.
      - see the sign-off excerpt
      - 17,973 instances before the ECO
      - 147,494 um2 die
+   * - r17
+     - top, M6 and M7 straps 0.608 um at 2.7 um, far-load splits in the ECO
+     - 2d60b8e (flow of commit c8928ad)
+     - routed, ECO (r17b), fill, GDS; sign-off cut off before DRC
+     - +19.6 after the ECO (+7.0 after the tree, -21.1 at global route, -60.4 routed)
+     - 0
+     - +11.2 after the ECO
+     - 0
+     - not run (the straps break V5.M6.AUX.2 and V6.M7.AUX.2, see r18)
+     - 147,494 um2 die
+     - static drop 0.78% VDD, 0.89% VSS
+   * - r18
+     - tile, clean checkout, 8 threads
+     - 2d60b8e (flow of commit 0eb4310)
+     - routed, ECO, fill, GDS, views; whole sign-off and release run
+     - +0.7 at sign-off (-1.8 after the tree, -58.4 at global route, -20.6 routed)
+     - 0
+     - +12.9 (sign-off, FF)
+     - 0
+     - 0
+     - 244,046 instances with fill
+     - 58.0% at the floorplan, 64.5% routed
+   * - r18
+     - top, clean checkout, M6 and M7 straps 0.288 um at 1.35 um
+     - 2d60b8e (flow of commit 0eb4310)
+     - routed, ECO, fill, GDS, views; whole sign-off and release run
+     - +7.8 at sign-off (+6.5 after the tree, -70.8 and +0.3 at global route, -38.1 routed)
+     - 0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0
+     - 14,401 placed cells of the top's own
+     - 147,494 um2 die
 
 Records:
 
@@ -219,6 +252,8 @@ Records:
 - `r10, the top through scan, clock tree and routing <r10_top_back_end.rst>`_
 - `r11 and r12, fixes from the first sign-off runs <r11_r12_closure.rst>`_
 - `r13 to r16, designed clock trees at both levels <r13_r16_designed_trees.rst>`_
+- `r17, the top's grid at the tiles, far-load slew and the tile's drain run <r17_top_grid_and_slew.rst>`_
+- `r18, both levels from a clean checkout <r18_clean_signoff.rst>`_
 
 Run r7 repeats r5 against the views of run r6's tile, with the tile's SS, TT and FF
 views each written in a session of its own; it decided nothing new.

@@ -1,5 +1,5 @@
 r17: the top's grid at the tiles, far-load slew and the tile's drain run
-======================================================================
+========================================================================
 
 Run r17 rebuilds the top from its power grid onwards against the tile of r14,
 with the RTL of commit 2d60b8e. It answers the three items that r16 left open:
@@ -147,3 +147,12 @@ Results
    * - Hold after the ECO
      - +11.4 ps
      - +11.2 ps
+
+Sign-off
+--------
+
+The top's whole sign-off of r17 was cut off after 26 checks had passed (the
+static drop among them, 0.78% on VDD and 0.89% on VSS), before DRC, levels,
+goals and the record had run. Its 0.608 um straps break the kit's rules for
+wide power vias (see r18), so r17 was not carried further; r18 rebuilt the top
+with 0.288 um straps at 1.35 um.

@@ -1,5 +1,5 @@
 r18: both levels from a clean checkout, and the top's grid at the kit's via rules
-================================================================================
+=================================================================================
 
 Run r18 is one ``make -j 2 signoff THREADS=8 SIGNOFF_JOBS=7`` in a fresh clone
 of the repository with an empty build folder: synthesis to GDS and views of the
@@ -116,3 +116,60 @@ The static drop reads 0.66% on VDD (4.63 mV in ``u_tile1``) and 0.87% on VSS
 r17 the drop analysis took 54 minutes of the run. The figures of both levels
 were then recorded from this run's databases (``signoff run --only ... --record``
 on the checks that give them) and committed in ``runs/signoff.csv``.
+
+Release runs
+------------
+
+``signoff run --release`` was run on the databases of r18 from the project's
+own checkout, where the lock is compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS dtf_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS dtf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run reached its record check after the figures of r18 had
+been recorded, and read 22 of 22. Its levels check read the tile's release run
+of the same databases.
+
+Measurements and views
+----------------------
+
+``make measure`` on the final netlists of r18 passed 28 of 28
+(``runs/measure_r18.txt``). ``make handoff`` wrote every view of both levels and
+read each one back (17 of 17 at each level), and ``make check-bad-handoff``
+failed each of its eight damaged tile views.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile r18
+     - Top r18
+   * - Setup at SS (sign-off)
+     - +0.7 ps
+     - +7.8 ps
+   * - Hold (sign-off, worst corner FF)
+     - +12.9 ps
+     - +11.3 ps
+   * - Static drop, VDD / VSS
+     - 0.24% (tile's own)
+     - 0.66% / 0.87%
+   * - DRC
+     - clean
+     - clean
+   * - Control mutants / all mutants
+     - 70% / 90%
+     - 80% / 93.3%
+   * - Flat insertion and skew of ``clk_trig`` at SS, TT, FF
+     - (flat over both levels, next column)
+     - 554.6 / 51.2, 445.1 / 49.1, 385.2 / 50.8 ps
+   * - Flat setup and hold at SS, TT, FF
+     - (flat over both levels, next column)
+     - +0.7 / +23.7, +199.2 / +17.1, +284.5 / +11.3 ps
+   * - Idle and quarter load against full load
+     - (flat over both levels, next column)
+     - 2.2% and 28.6% of 187.07 mW
