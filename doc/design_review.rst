@@ -114,10 +114,12 @@ Findings on the plan
      - medium
      - 300 ps for the top and 250 ps for the tile, LVT clock cells where
        needed, both derived from the built depth.
-     - tile clock-tree report of runs r8 and r9: the stock tree gives the
-       tile 337 to 474 ps with its clock gates at x2, over the 250 ps, which
-       is open (runs, r8 and r9); the flat insertion and skew script
-       (``make measure``)
+     - tile clock-tree report of runs r8 and r9: the stock tree gave the
+       tile 337 to 474 ps with its clock gates at x2, over the 250 ps (runs,
+       r8 and r9); the designed tree of run r18 clocks the tile's registers
+       210.8 to 241.2 ps after its pin at SS, and the flat insertion and skew
+       script (``make measure``) reads 554.6 ps and 51.2 ps at SS over both
+       levels
    * - R11
      - The 224,000-cell target was to be read from the top's own placed cell
        count, which holds only about 16,000.
@@ -132,7 +134,7 @@ Findings on the plan
        Liberty and LEF, and a black-box stub as Verilog.
      - low
      - The project writes its own simulation model.
-     - sign-off check ``macros`` at the top (not run yet: no routed top);
+     - sign-off check ``macros`` at the top (passed in run r18, 15 of 15);
        every testbench run simulates the model
 
 Cases from a second review
