@@ -173,3 +173,24 @@ Results
    * - Idle and quarter load against full load
      - (flat over both levels, next column)
      - 2.2% and 28.6% of 187.07 mW
+
+Second clean checkout
+---------------------
+
+``make -j 3 signoff THREADS=8 SIGNOFF_JOBS=7`` was run again in a fresh clone of
+commit 14d0aa9 with an empty build folder, with the figures of r18 recorded. At
+the same thread count every stage repeated r18's figures (tile ECO round 1
++0.7 ps, top ECO round 3 +7.8 ps, the same sign-off figures and the same 28
+measurements), and every step exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS dtf_tile: 28 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS dtf_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   measure: 28 passed, 0 missed, 0 open, 0 failures
+   signoff: dtf_tile exit code 0
+   signoff: dtf_top exit code 0
+   signoff: measure exit code 0
+
+The lock reads N/A there because the clone has no lock beside it; the release
+runs above compare it.

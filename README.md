@@ -29,7 +29,9 @@ alone: every check that judges the design passed, and `runs/signoff.csv` still
 held the figures of run r16 (wire length 256,097 um against 247,966). The
 figures of both levels were then recorded from r18 (`signoff run --only ...
 --record`), and the release run on the same databases passed its record, 22 of
-22. `make measure` on r18 passes 28 of 28. Verdict excerpts are in
+22. A second `make -j 3 signoff` from a clean checkout of 14d0aa9 rebuilt the
+same databases and reads SIGNOFF PASS at both levels with `make measure` 28 of
+28. `make measure` on r18 passes 28 of 28. Verdict excerpts are in
 `runs/signoff/` (`*_r18.txt`, `*_r18_release.txt`), the recorded figures in
 `runs/signoff.csv`, the measurements in `runs/measure_r18.txt` and the record of
 the run in `runs/r18_clean_signoff.rst`. `signoff/pending` is empty.
@@ -93,11 +95,11 @@ the integration notes and the power table.
 
 Open, none of them a sign-off miss:
 
-- The clean checkout's `make signoff` of r18 read SIGNOFF FAIL at the top on
-  the record alone, because the recorded figures were those of r16. A second
-  `make -j 3 signoff` from a clean checkout of 14d0aa9, with the figures of r18
-  recorded, was started; its result is given in `runs/r18_clean_signoff.rst`
-  where it finished.
+- Closed since: a second `make -j 3 signoff THREADS=8 SIGNOFF_JOBS=7` from a
+  clean checkout of 14d0aa9 rebuilt the same databases (equal figures) and read
+  SIGNOFF PASS at `dtf_tile` (28 passed) and `dtf_top` (29 passed, record 22 of
+  22), with `make measure` 28 of 28 and exit code 0 (`runs/signoff/*_r18_clean2.txt`,
+  `runs/measure_r18_clean2.txt`). The lock reads N/A in a clone without it.
 - Setup margin at SS is small: +0.7 ps in the tile, +7.8 ps at the top.
 - The tile is about twice its 26,000-cell estimate and 9% over the 52,000 of
   the specification's limit (the size check allows 78,000).
