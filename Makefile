@@ -103,11 +103,20 @@ $(TILE_BUILD)/3_1_gplace.odb: $(TILE_BUILD)/3_1_gplace.stamp
 	  || { tail -20 $(TILE_BUILD)/logs/3_1_gplace.log; exit 1; }
 	@grep "^gplace:" $(TILE_BUILD)/logs/3_1_gplace.log
 
-$(TILE_BUILD)/3_place.stamp: FORCE $(TILE_BUILD)/2_pdn.odb $(TILE_SDC) flow/place.tcl $(TILE_FLOW)
+$(TILE_BUILD)/3_3_detail.stamp: FORCE $(TILE_BUILD)/2_pdn.odb $(TILE_SDC) flow/place.tcl $(TILE_FLOW)
+	$(call stamp)
+$(TILE_BUILD)/3_3_detail.odb: $(TILE_BUILD)/3_3_detail.stamp
+	@echo "place: $(TILE_BUILD)"
+	@$(TILE_ENV) $(OPENROAD_RUN) flow/place.tcl > $(TILE_BUILD)/logs/3_3_detail.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/3_3_detail.log; exit 1; }
+	@grep "^3_\|^place:" $(TILE_BUILD)/logs/3_3_detail.log
+
+# Mirroring in a session of its own, so that it repeats
+$(TILE_BUILD)/3_place.stamp: FORCE $(TILE_BUILD)/3_3_detail.odb $(TILE_SDC) flow/mirror.tcl $(TILE_FLOW)
 	$(call stamp)
 $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/3_place.stamp
-	@echo "place: $(TILE_BUILD)"
-	@$(TILE_ENV) $(OPENROAD_RUN) flow/place.tcl > $(TILE_BUILD)/logs/3_place.log 2>&1 \
+	@echo "mirror: $(TILE_BUILD)"
+	@$(TILE_ENV) $(OPENROAD_RUN) flow/mirror.tcl > $(TILE_BUILD)/logs/3_place.log 2>&1 \
 	  || { tail -20 $(TILE_BUILD)/logs/3_place.log; exit 1; }
 	@grep "^3_\|^place:" $(TILE_BUILD)/logs/3_place.log
 
@@ -189,11 +198,20 @@ $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_pdn.stamp
 	  || { tail -20 $(TOP_BUILD)/logs/2_pdn.log; exit 1; }
 	@grep "^pdn:\|PSM-0040" $(TOP_BUILD)/logs/2_pdn.log
 
-$(TOP_BUILD)/3_place.stamp: FORCE $(TOP_BUILD)/2_pdn.odb $(TILE_VIEWS) $(TOP_SDC) flow/place.tcl $(TOP_FLOW)
+$(TOP_BUILD)/3_3_detail.stamp: FORCE $(TOP_BUILD)/2_pdn.odb $(TILE_VIEWS) $(TOP_SDC) flow/place.tcl $(TOP_FLOW)
+	$(call stamp)
+$(TOP_BUILD)/3_3_detail.odb: $(TOP_BUILD)/3_3_detail.stamp
+	@echo "place: $(TOP_BUILD)"
+	@$(TOP_ENV) $(OPENROAD_RUN) flow/place.tcl > $(TOP_BUILD)/logs/3_3_detail.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/3_3_detail.log; exit 1; }
+	@grep "^3_\|^place:" $(TOP_BUILD)/logs/3_3_detail.log
+
+# Mirroring in a session of its own, so that it repeats
+$(TOP_BUILD)/3_place.stamp: FORCE $(TOP_BUILD)/3_3_detail.odb $(TILE_VIEWS) $(TOP_SDC) flow/mirror.tcl $(TOP_FLOW)
 	$(call stamp)
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp
-	@echo "place: $(TOP_BUILD)"
-	@$(TOP_ENV) $(OPENROAD_RUN) flow/place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 \
+	@echo "mirror: $(TOP_BUILD)"
+	@$(TOP_ENV) $(OPENROAD_RUN) flow/mirror.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/3_place.log; exit 1; }
 	@grep "^3_\|^place:" $(TOP_BUILD)/logs/3_place.log
 
@@ -308,9 +326,16 @@ signoff-measure-rc: gds-top views-tile
 	@mkdir -p $(SIGNOFF_BUILD)
 	@$(MAKE) measure; echo $$? > $(SIGNOFF_BUILD)/measure.rc
 signoff: signoff-tile-rc signoff-top-rc signoff-measure-rc
+	@scripts/run_fingerprint.sh $(THREADS) $(TILE_BUILD) $(TOP_BUILD) > $(SIGNOFF_BUILD)/fingerprint.txt; \
+	  echo $$? > $(SIGNOFF_BUILD)/fingerprint.rc; head -4 $(SIGNOFF_BUILD)/fingerprint.txt
 	@status=0; \
-	for step in dtf_tile dtf_top measure; do \
+	for step in dtf_tile dtf_top measure fingerprint; do \
 	  rc=$$(cat $(SIGNOFF_BUILD)/$$step.rc 2>/dev/null || echo missing); \
 	  echo "signoff: $$step exit code $$rc"; [ "$$rc" = 0 ] || status=1; \
 	done; \
 	exit $$status
+
+# Machine, tools and the hash of every stage's output, to compare two builds
+.PHONY: fingerprint
+fingerprint:
+	@scripts/run_fingerprint.sh $(THREADS) $(TILE_BUILD) $(TOP_BUILD)

@@ -77,6 +77,33 @@ proc open_stage {odb {tree_built 0}} {
   puts "[file tail $odb]: [llength [get_cells *]] instances"
 }
 
+# Create the tap and end cells again in name order
+# tapcell creates some end cells in a different order from one run to the next. The order
+# of instances in the database then decides ties in later steps (two cells mirrored the
+# other way in run r19), so the cells get their database order from their names.
+proc order_tap_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[string match TAP_* [$inst getName]] || [string match PHY_EDGE_* [$inst getName]]} {
+      lappend cells [list [$inst getName] [$inst getMaster] [$inst getLocation] \
+        [$inst getOrient] [$inst getPlacementStatus]]
+    }
+  }
+  set cells [lsort -index 0 $cells]
+  foreach cell $cells {
+    odb::dbInst_destroy [$block findInst [lindex $cell 0]]
+  }
+  foreach cell $cells {
+    lassign $cell name master location orient status
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+  }
+  puts "floorplan: [llength $cells] tap and end cells in name order"
+}
+
 # Report setup timing in one place for every stage
 proc report_stage_timing {stage} {
   global reports
