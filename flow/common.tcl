@@ -78,23 +78,24 @@ proc open_stage {odb {tree_built 0}} {
 }
 
 # Create the tap and end cells again in name order
-# tapcell creates some end cells in a different order from one run to the next. The order
-# of instances in the database then decides ties in later steps (two cells mirrored the
-# other way in run r19), so the cells get their database order from their names.
+# tapcell creates some cells in a different order from one run to the next. The order of
+# instances in the database then decides ties in later steps (two cells mirrored the other
+# way in run r19), so the cells get their database order from their names. They are
+# removed in the order of their identifiers, which frees the same identifiers in the same
+# order in every run, and created again in name order.
 proc order_tap_cells {} {
   set block [ord::get_db_block]
   set cells {}
   foreach inst [$block getInsts] {
     if {[string match TAP_* [$inst getName]] || [string match PHY_EDGE_* [$inst getName]]} {
       lappend cells [list [$inst getName] [$inst getMaster] [$inst getLocation] \
-        [$inst getOrient] [$inst getPlacementStatus]]
+        [$inst getOrient] [$inst getPlacementStatus] [$inst getId]]
     }
   }
-  set cells [lsort -index 0 $cells]
-  foreach cell $cells {
+  foreach cell [lsort -integer -index 5 $cells] {
     odb::dbInst_destroy [$block findInst [lindex $cell 0]]
   }
-  foreach cell $cells {
+  foreach cell [lsort -index 0 $cells] {
     lassign $cell name master location orient status
     set inst [odb::dbInst_create $block $master $name]
     $inst setOrient $orient
