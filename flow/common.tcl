@@ -77,34 +77,6 @@ proc open_stage {odb {tree_built 0}} {
   puts "[file tail $odb]: [llength [get_cells *]] instances"
 }
 
-# Create the tap and end cells again in name order
-# tapcell creates some cells in a different order from one run to the next. The order of
-# instances in the database then decides ties in later steps (two cells mirrored the other
-# way in run r19), so the cells get their database order from their names. They are
-# removed in the order of their identifiers, which frees the same identifiers in the same
-# order in every run, and created again in name order.
-proc order_tap_cells {} {
-  set block [ord::get_db_block]
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {[string match TAP_* [$inst getName]] || [string match PHY_EDGE_* [$inst getName]]} {
-      lappend cells [list [$inst getName] [$inst getMaster] [$inst getLocation] \
-        [$inst getOrient] [$inst getPlacementStatus] [$inst getId]]
-    }
-  }
-  foreach cell [lsort -integer -index 5 $cells] {
-    odb::dbInst_destroy [$block findInst [lindex $cell 0]]
-  }
-  foreach cell [lsort -index 0 $cells] {
-    lassign $cell name master location orient status
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation {*}$location
-    $inst setPlacementStatus $status
-  }
-  puts "floorplan: [llength $cells] tap and end cells in name order"
-}
-
 # Report setup timing in one place for every stage
 proc report_stage_timing {stage} {
   global reports
@@ -136,7 +108,7 @@ proc tie_clock_gate_test_enables {} {
     if {$net ne "NULL"} {
       foreach driver [$net getITerms] {
         if {[$driver isOutputSignal]} {
-          lappend ties [$driver getInst]
+          dict set ties [[$driver getInst] getName] [$driver getInst]
         }
       }
     }
@@ -144,8 +116,11 @@ proc tie_clock_gate_test_enables {} {
     $pin connect $scan_en
     incr moved
   }
+  # Remove them in name order, because the order of removal decides the identifiers that
+  # later cells and nets take
   set removed 0
-  foreach tie [lsort -unique $ties] {
+  foreach name [lsort [dict keys $ties]] {
+    set tie [dict get $ties $name]
     set out [lindex [$tie getITerms] 0]
     foreach term [$tie getITerms] {
       if {[$term isOutputSignal]} {

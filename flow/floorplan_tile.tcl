@@ -116,7 +116,6 @@ puts "floorplan: root clock gate [$root_gate getName] at x = [ord::dbu_to_micron
 # Insert well taps and row end caps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
-order_tap_cells
 
 report_stage_timing 2_floorplan
 write_db $build/2_floorplan.odb

@@ -232,7 +232,6 @@ puts "floorplan: [llength $west] pins west, [llength $east] east, [llength $sout
 # Insert well taps and row end caps, cutting the rows around the macros' keep-outs
 tapcell -distance 25 -halo_width_x $halo -halo_width_y $halo \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
-order_tap_cells
 
 report_stage_timing 2_floorplan
 write_db $build/2_floorplan.odb
