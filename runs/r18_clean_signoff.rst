@@ -194,3 +194,20 @@ measurements), and every step exited 0:
 
 The lock reads N/A there because the clone has no lock beside it; the release
 runs above compare it.
+
+Rebuild on another machine
+--------------------------
+
+The statement above holds on one machine only. A third clean rebuild of
+release 1.0 (commit c4016a8, lock beside it, the same command) on an Intel Xeon
+of the same kind read SIGNOFF PASS at the tile (29 passed, setup +2.5 ps, hold
++13.6 ps) but SIGNOFF FAIL at the top on its record alone
+(``fail wire_length_um: 2.3573e+05, recorded as 2.4797e+05 (within 4.96e+03)``,
+setup +15.2 ps, hold +10.5 ps). Its tile's detailed route read 14455, 2077,
+1354 and 45 violations in its first iterations where r18 read 14374, 1923,
+1334 and 42. Run r19 found the cause in the flow, not in the machine: the
+clock gates' tie cells were removed in an order that followed memory
+addresses, which set the database order of every later cell and net, and
+mirroring chose differently in the placement session from run to run. r18 and
+its second clean run gave equal databases by chance. Release 1.0.1 (run r21)
+is built by the corrected flow.

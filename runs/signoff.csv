@@ -2,18 +2,18 @@ name,figure,value
 dtf_tile,bench_cycles_per_event,416
 dtf_tile,bench_full_end_ns,9867
 dtf_tile,bench_full_start_ns,8069.9
-dtf_tile,cell_area_um2,9010.66
+dtf_tile,cell_area_um2,9009.46
 dtf_tile,core_area_um2,13963.7
 dtf_tile,die_area_um2,14484.2
 dtf_tile,excepted_endpoints,4
 dtf_tile,exceptions,4
-dtf_tile,hold_slack_ns,0.012865
+dtf_tile,hold_slack_ns,0.014042
 dtf_tile,period_ns,1.0395
-dtf_tile,power_mw,21.7533
-dtf_tile,setup_slack_ns,0.000748
+dtf_tile,power_mw,21.7514
+dtf_tile,setup_slack_ns,0.002453
 dtf_tile,synth_cells,56781
 dtf_tile,timed_endpoints,31086
-dtf_tile,wire_length_um,237383
+dtf_tile,wire_length_um,237361
 dtf_top,bench_cycles_per_event,416
 dtf_top,bench_full_end_ns,9867
 dtf_top,bench_full_start_ns,8069.9
@@ -21,16 +21,16 @@ dtf_top,bench_idle_end_ns,5334.7
 dtf_top,bench_idle_start_ns,3537.6
 dtf_top,bench_quarter_end_ns,2776.3
 dtf_top,bench_quarter_start_ns,979.2
-dtf_top,cell_area_um2,2305.33
+dtf_top,cell_area_um2,2309.01
 dtf_top,core_area_um2,143775
 dtf_top,die_area_um2,147494
 dtf_top,excepted_endpoints,554
 dtf_top,exceptions,20
-dtf_top,hold_slack_ns,0.011304
+dtf_top,hold_slack_ns,0.010368
 dtf_top,max_delays_ns,1.0395
 dtf_top,period_ns,1.0395
-dtf_top,power_mw,189.314
-dtf_top,setup_slack_ns,0.007796
+dtf_top,power_mw,189.19
+dtf_top,setup_slack_ns,0.017485
 dtf_top,synth_cells,10722
-dtf_top,timed_endpoints,14915
-dtf_top,wire_length_um,247966
+dtf_top,timed_endpoints,14929
+dtf_top,wire_length_um,234637
