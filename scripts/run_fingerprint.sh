@@ -35,6 +35,8 @@ for build in "$@"; do
     echo "$(sha256sum < "$build/$file" | cut -c1-16) $(basename "$build")/$file"
   done
   for view in "$build"/*.lib "$build"/*.lef; do
-    [ -f "$view" ] && echo "$(sha256sum < "$view" | cut -c1-16) $(basename "$build")/$(basename "$view")"
+    if [ -f "$view" ]; then
+      echo "$(sha256sum < "$view" | cut -c1-16) $(basename "$build")/$(basename "$view")"
+    fi
   done
 done
