@@ -4,10 +4,16 @@ STRUMA-DTF integration
 You place ``dtf_top`` as one hard macro, once for each event stream, so the
 ASIC holds two. It contains eight instances of the hardened tile ``dtf_tile``
 and three SRAM macros, and runs on ``clk_trig`` at 962 MHz with a register port
-on ``clk_cfg`` at 50 MHz. Both levels of run r18 are signed off: the release
-runs of the sign-off read SIGNOFF PASS for the tile (29 checks) and for the top
-(30 checks). What remains for you to allow for is listed under `Open items`_,
-and what the ports do is specified in the interface document.
+on ``clk_cfg`` at 50 MHz. Release 1.0.1 (run r21) is the one to integrate. It
+holds the RTL of release 1.0 and a flow that rebuilds the same databases from
+one run to the next, and both of its levels are signed off (README, Release
+1.0.1). Release 1.0 (run r18) did not rebuild to its figures on another
+machine and is replaced. The tables below were measured on run r18 and not
+again on r21, except where a table names r21. The r21 figures that differ
+from them (setup, hold, flat clock arrival, power) are in the README and the
+run record of r21; they differ by a few picoseconds and about 0.1 mW. What
+remains for you to allow for is listed under `Open items`_, and what the ports
+do is specified in the interface document.
 
 Outline and layers
 ------------------
@@ -549,11 +555,13 @@ for or what the figures rest on.
        (`Supply`_)
      - a sparser array, or bumps that reach only one strap, read about twice
        the drop
-   * - Setup at SS has +0.7 ps of margin in the tile and +7.8 ps at the top
+   * - Setup at SS has +2.5 ps of margin in the tile and +17.5 ps at the top (r21)
      - a slower clock edge or longer port wiring on your side than the port
        budgets allow has no margin to take from
    * - The tile has 56,781 synthesized cells, 9% over the 52,000 of its size
        limit's planning figure (the size check allows 78,000)
      - none; the outline and power figures already include it
-   * - Detailed routing depends on the thread count (run record r18)
-     - the views belong to the databases of run r18, routed at 8 threads
+   * - The repeat of the databases across machines is shown on one machine
+       only (run records r19 and r21)
+     - compare a rebuild's ``build/signoff/fingerprint.txt`` with that of r21
+       before you take its views

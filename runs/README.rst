@@ -241,6 +241,50 @@ something.
      - 0
      - 14,401 placed cells of the top's own
      - 147,494 um2 die
+   * - r19
+     - tile, single stages of r18 again from r18's inputs
+     - 2d60b8e (flow of commit 0eb4310)
+     - floorplan to ECO, stage by stage; no sign-off
+     - equal stage lines; databases differ at the floorplan and after mirroring
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r20
+     - tile, area breakdown by trial synthesis
+     - 2d60b8e
+     - synthesis only
+     - -61.7 ideal at synthesis (r18 netlist)
+     - 
+     - 
+     - 
+     - 
+     - 56,781 synthesized
+     - 7,501.7 um2 of cells
+   * - r21
+     - tile, two clean checkouts (8 threads; 4 threads with SSE2 math)
+     - 2d60b8e (flow of commit 40ce03e)
+     - routed, ECO, fill, GDS, views; whole sign-off and release run
+     - +2.5 at sign-off (-1.8 after the tree, -58.4 at global route, -19.2 routed)
+     - 0
+     - +14.0 (sign-off, FF)
+     - 0
+     - 0
+     - 64,858 placed cells
+     - 58.0% at the floorplan, 64.5% routed
+   * - r21
+     - top, two clean checkouts (8 threads; 4 threads with SSE2 math)
+     - 2d60b8e (flow of commit 40ce03e)
+     - routed, ECO, fill, GDS; whole sign-off and release run
+     - +17.5 at sign-off (+3.0 after the tree, -18.9 and +3.4 at global route, -20.2 routed)
+     - 0
+     - +10.4 (sign-off, FF)
+     - 0
+     - 0
+     - 14,387 placed cells of the top's own
+     - 147,494 um2 die
 
 Records:
 
@@ -254,6 +298,9 @@ Records:
 - `r13 to r16, designed clock trees at both levels <r13_r16_designed_trees.rst>`_
 - `r17, the top's grid at the tiles, far-load slew and the tile's drain run <r17_top_grid_and_slew.rst>`_
 - `r18, both levels from a clean checkout <r18_clean_signoff.rst>`_
+- `r19, where a rebuild of release 1.0 parts from r18 <r19_repeat.rst>`_
+- `r20, where the tile's cells go <r20_tile_area.rst>`_
+- `r21, release 1.0.1 from two clean rebuilds <r21_repeatable_release.rst>`_
 
 Run r7 repeats r5 against the views of run r6's tile, with the tile's SS, TT and FF
 views each written in a session of its own; it decided nothing new.
