@@ -55,7 +55,7 @@ endef
 TILE_BUILD ?= build/dtf_tile
 TILE_SDC ?= constraints/dtf_tile_flow.sdc
 TILE_RTL := $(addprefix rtl/,dtf_tile.v dtf_tile_ctrl.v dtf_pair_former.v dtf_engine.v \
-  dtf_seed.v dtf_iter_ring.v dtf_finish.v dtf_sincos_rom.v dtf_recip_rom.v dtf_sec_rom.v \
+  dtf_seed.v dtf_iter_ring.v dtf_finish.v dtf_pair_rom.v dtf_recip_rom.v dtf_sec_rom.v \
   dtf_window.v dtf_keeper.v dtf_clock_gate.v)
 TILE_ENV = LEVEL=dtf_tile BUILD=$(TILE_BUILD) THREADS=$(THREADS) \
   SDC=$(TILE_SDC) RTL_FILES="$(TILE_RTL)"

@@ -7,7 +7,7 @@
     "rtl/dtf_seed.v",
     "rtl/dtf_iter_ring.v",
     "rtl/dtf_finish.v",
-    "rtl/dtf_sincos_rom.v",
+    "rtl/dtf_pair_rom.v",
     "rtl/dtf_recip_rom.v",
     "rtl/dtf_sec_rom.v",
     "rtl/dtf_window.v",

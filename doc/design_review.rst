@@ -231,3 +231,100 @@ Findings from implementation
        Resets).
      - run ``test=cut_event`` (reset after 12 tracks of a 30-track event, then
        a new event, every word against the model)
+
+Review of the release 1.1 area changes
+--------------------------------------
+
+The track store with pair tags and the pair tables with the shared table of
+release 1.1 were reviewed from the requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - At E = 1 the last exit read of a store entry comes by t + 86, where t
+       is the cycle that loads its negative, and its next write at the end of
+       t + 96, so the four-cycle margin that the full-load workload was said
+       to reach never occurs. That workload meets
+       the four-cycle count in one phase, and at two of the four phases the
+       FIFO never holds a third pair, so a FIFO that corrupted its third
+       entry passed.
+     - medium
+     - The bounds that occur (10 cycles at E = 1, 15 at E = 2, no reuse
+       within an event at E = 3, at most three pairs queued) are stated apart
+       from the four-cycle design margin, and the FIFO keeps four entries.
+     - the tile unit bench's full-load pattern at each value of (first
+       negative minus phase 0) mod 4, and its case of two negatives 6 cycles
+       apart, which fills the FIFO's third and fourth entries (specification,
+       Engine checks)
+   * - R14
+     - The tile of release 1.1 kept the core of release 1.0 (131.7 x 98.8 um,
+       sized from 7,545 um2). With about 3,850 fewer cells it would start at
+       52 to 54% instead of 58%, and a smaller core changes the die, the
+       channels, the bumps and the feed points, which were not given.
+     - medium
+     - The tile core is sized again from the synthesized area of release 1.1
+       at 58% once its RTL is frozen, and the top's outline follows from it.
+       The figures of release 1.0 are marked as such, and the die, channels,
+       bumps and feed points are derived again then.
+     - layout of release 1.1, first placement
+   * - R15
+     - A ``clk_trig`` reset came while a tile held three valid positive
+       tracks. The reset list named the held-track count but not the three
+       held valid bits that pairing uses, and the tile units gave the valid
+       bits to the pair former while Engine reset gave the count to
+       ``dtf_tile_ctrl``.
+     - low
+     - The valid bits are decoded from the held-track count in
+       ``dtf_tile_ctrl``, which the reset and configuration word 0 clear. The
+       specification says so and gives the count to ``dtf_tile_ctrl`` alone.
+     - ``clk_trig`` reset case of the test list (specification, Engine
+       checks) and the four-state reset simulation
+   * - R16
+     - ``positive_load_idle`` fails when a positive track is loaded while
+       the pair former holds a negative track, so a negative valid bit kept
+       set until the next negative would fire it on the first positive word
+       of every second event. Nothing said when the bit falls, and the pair
+       mask and the operand check of ring stage 0 were not defined.
+     - low
+     - The negative valid bit is high for the one cycle after its load edge.
+       The pair mask is defined, and the operand check of ring stage 0 is
+       given with its rule and bad input.
+     - ``positive_load_idle`` and the operand check of ring stage 0 on their
+       bad inputs in the tile unit bench, and runs ``test=workload`` and
+       ``test=events`` (positive words of every later event with the check
+       armed)
+   * - R17
+     - The pair table gave the largest stored difference, 3,449, at j = 142
+       and 144 only, while QS[j] - 64 j reaches it at j = 142 to 145.
+     - low
+     - The four indexes are named. The range 0 to 3,449 and the u12 width
+       stand.
+     - pair-table case of the test list (both outputs at all 1,024 indexes,
+       four differences for one changed entry)
+   * - R18
+     - The whole-block totals did not add up (8 x 57,000 + 11,000 is 467,000,
+       not 469,000), and the unchanged top was counted at 11,000 cells in
+       release 1.0 and 10,600 in release 1.1.
+     - low
+     - The top counts at 10,641 cells in both releases, which gives about
+       465,000 cells for release 1.0 and 434,000 for release 1.1.
+     - layout of release 1.1, first placement (placed cells of both levels)
+   * - R19
+     - Seed stage 1 had 214 ps in release 1.0 without wires and loses about
+       100 ps to the addition, 30 ps to the shared table's address
+       multiplexer and 40 ps to OCV, which leaves about 40 ps for the wires
+       to the finish's table, with no budget given. Ring stage 3 and finish offsets 3 and 4,
+       which also gain the addition, were not among the checked endpoints.
+     - low
+     - Ring stage 3 and finish offsets 3 and 4 join the endpoints checked at
+       the first placement. The seed skips the cosine's negation, which is
+       exact because its cosine is never negative. If seed stage 1 still
+       misses timing, the seed gets a table of its own (about +580 cells).
+     - layout of release 1.1, first placement

@@ -51,20 +51,23 @@ Tile units:
    * - Unit
      - Function
    * - ``dtf_pair_former``
-     - holds the tile's three positive tracks with a valid bit each, pairs
-       each valid one with each broadcast negative track, applies the cuts and
-       queues survivors in a four-entry pair FIFO
+     - holds the tile's three positive tracks and the track store of the
+       negative tracks, pairs each valid positive track with each broadcast
+       negative track, applies the cuts and queues the pair tags of survivors
+       in a four-entry pair FIFO
    * - ``dtf_engine``
      - ``dtf_seed`` (starting vertex), ``dtf_iter_ring`` (four closest-approach
        passes), ``dtf_finish`` (momenta, pair pT squared, vertex radius
-       squared, mass squared)
+       squared, mass squared), reading the tracks of a pair from the pair
+       former by its pair tag
    * - ``dtf_window``
      - passes results whose mass squared and radius squared lie inside their
        bounds
    * - ``dtf_keeper``
      - eight-deep sorted keeper, one insertion a cycle
    * - ``dtf_tile_ctrl``
-     - event state, ``coll_done``, the free four-cycle engine count,
+     - event state, the held-track count and the held tracks' valid bits
+       decoded from it, ``coll_done``, the free four-cycle engine count,
        configuration copies, clock-gate enables
 
 Top units: ``dtf_track_in`` (stream input, charge split, slot manager),
@@ -153,7 +156,8 @@ Sine and cosine
   ``QS[512 - k]`` for 257 to 511, ``-QS[k - 512]`` for 512 to 768 and
   ``-QS[1024 - k]`` for 769 to 1023. ``CS(a)`` of an angle a returns the pair
   ``(SIN[(k + 256) mod 1024], SIN[k])``, cosine first, with
-  ``k = rhe(a, 6) mod 1024``.
+  ``k = rhe(a, 6) mod 1024``. The RTL holds QS only as the pair table below,
+  which gives both values of ``CS(a)`` from one lookup.
 
 Reciprocal
   ``RT[i]`` for i = 1 to 255 holds 65536 / i rounded to the nearest integer
@@ -168,12 +172,55 @@ Secant of the dip angle
   bits. ``AT[0] = 4096`` and ``AT[128] = 33023``. ``SEC(t)`` returns ``AT[j]``
   with ``j = min(128, rhe(abs(t), 8))``.
 
+Pair table
+~~~~~~~~~~
+
+For an index k (``k = rhe(a, 6) mod 1024``) let q be bits 7:0 of k, 0 to 255.
+Whatever quadrant k lies in, ``CS`` needs the two quarter entries ``QS[q]``
+and ``QS[256 - q]``, and bits 9:8 of k only choose which of them is the sine
+and which signs apply. The pair table therefore has 256 rows, and row q holds
+two u12 differences from the chord ``64 j`` of the quarter wave:
+
+- ``CD0[q] = QS[q] - 64 q``
+- ``CD1[q] = QS[256 - q] - 64 (256 - q)``
+
+Every difference lies between 0 and 3,449, because the sine lies above its
+chord over the quarter wave. The largest, 3,449, is at j = 142, 143, 144 and
+145. The two entries are restored as ``V0 = 64 q + CD0[q]`` and
+``V1 = 64 (256 - q) + CD1[q]``. The low six bits of each are those of its
+difference, and the upper nine bits take one 9-bit addition
+(``q + (CD0[q] >> 6)`` and ``(256 - q) + (CD1[q] >> 6)``). The outputs are
+then:
+
+- sine: V1 when bit 8 of k is 1, else V0, negated when bit 9 of k is 1
+- cosine: V0 when bit 8 of k is 1, else V1, negated when bits 9 and 8 of k
+  differ
+
+The table is bit-exact to ``CS``. V0 and V1 equal ``QS[q]`` and
+``QS[256 - q]`` by construction. For the sine, the four quadrants give
+``QS[k]`` for k = 0 to 255, ``QS[512 - k]`` for 256 to 511, ``-QS[k - 512]``
+for 512 to 767 and ``-QS[1024 - k]`` for 768 to 1023, which is ``SIN[k]``
+(at k = 256 and 768 the two rules of SIN name the same entry). Adding 256 to k
+leaves q as it is and adds one to bits 9:8, which inverts bit 8 and inverts
+bit 9 when bit 8 was 1. The cosine rule is therefore the sine rule at
+``(k + 256) mod 1024``. For example, k = 300 gives q = 44,
+``CD0[44] = 1554`` and ``CD1[44] = 2223``, so ``V0 = 2816 + 1554 = 4370``
+(``QS[44]``) and ``V1 = 13568 + 2223 = 15791`` (``QS[212]``). Bit 8 is 1 and
+bit 9 is 0, so the sine is 15791 (``SIN[300] = QS[212]``) and the cosine is
+-4370 (``SIN[556] = -QS[44]``).
+
+``model/gen_tables.py`` writes the pair table from QS and stops with an error
+when a difference falls outside 0 to 4095. Each stored difference reaches
+four outputs over the 1,024 indexes (the sine at two indexes and the cosine
+at two others), so a changed difference shows as four wrong outputs.
+
 Refit arithmetic
 ----------------
 
 A pair is a positive track A and a negative track B. Each engine computes the
-steps below for one pair, exactly as written and in this order. The engine's
-pipeline structure is free as long as every result is bit-exact.
+steps below for one pair, exactly as written, and every result must be
+bit-exact to them. The pipeline that computes them is given in
+`Refit engine`_.
 
 Seed
 ~~~~
@@ -447,7 +494,9 @@ stated otherwise:
 
 Only the tracks that the slot holds are sent. The configuration and positive
 words of an event go out once every tile has raised ``coll_done`` for the
-previous event, which is during that event's merge.
+previous event, which is during that event's merge. Negative tracks never
+follow each other closer than 12 / E cycles, because the track store of each
+tile relies on that interval (`Track lifetime`_).
 
 Tile
 ~~~~
@@ -464,18 +513,20 @@ ungated clock.
      - Tile action
    * - 0
      - configuration, ``dist_index`` 0 or 1
-     - word 0 clears the three valid bits and the held-track count, lowers
-       ``coll_done`` and loads the pending copy of word 0; word 1 loads the
-       pending copy of word 1
+     - word 0 lowers ``coll_done``, loads the pending copy of word 0 and
+       clears the held-track count, which clears the three valid bits. Word 1
+       loads the pending copy of word 1.
    * - 1
      - positive track, ``dist_index`` = pos_index
-     - taken only with ``dist_sel`` high: stored with its index in the next
-       held position (0, 1, 2) and marked valid
+     - taken only with ``dist_sel`` high. It is stored with its index in the
+       held position that the held-track count names (0, 1, 2), and the count
+       rises by one, which marks the position valid.
    * - 2
      - negative track, ``dist_index`` = neg_index
-     - the first negative of an event makes the pending copy the working one;
-       each valid held track A is paired with it, in held order, and pairs
-       that pass the cuts enter the pair FIFO
+     - the first negative of an event makes the pending copy the working
+       one. The track is written into the track store, and each valid held
+       track A is paired with it, in held order. The pair tags of pairs that
+       pass the cuts enter the pair FIFO.
    * - 3
      - end of event
      - ``coll_done`` rises once every pair of the event has passed the window
@@ -514,6 +565,496 @@ kept pairs into the event's result slot. Merge writes win over result reads at
 ``u_sram_res``. ``dtf_result_out`` reads result slots in event order against
 credits for a four-entry FIFO at the east pins, so a stalled link never loses a
 word in flight.
+
+Refit engine
+------------
+
+An engine is a fixed pipeline with no stall. It takes a pair from the head of
+the pair FIFO in a cycle in which the tile's free four-cycle count equals its
+number e (`Tile`_), and the result word leaves it 88 cycles later. The seed
+takes five cycles (the issue cycle and four stages), the iteration ring 68
+(four passes through 17 stages) and the finish 15. Each engine has its own
+seed, ring and finish. The tracks of a pair stay in the pair former, and the
+engine carries a pair tag that names them.
+
+Pair tags and track store
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag bits
+     - Field
+     - Meaning
+   * - 6:5
+     - ``slot``
+     - held position of track A, 0 to 2
+   * - 4:0
+     - ``neg_index``
+     - arrival index of track B among the negative tracks, 0 to 23
+
+Track A is read from its held position, which keeps the whole track word and
+its ``pos_index``. Track B is read from the track store in the pair former. The
+store has 8 x E entries of 48 bits, and each holds ``curv``, ``phi`` and
+``tanl`` of one negative track (bits 63:16 of the word). A negative track is
+written into entry ``neg_index mod (8 x E)`` on the edge that loads it into
+the pair former's negative register, which happens only in a tile that holds a
+positive track. The negative register stays, because the cuts read its ``z0``
+and ``qual``. The store has no reset and no valid bits.
+
+A pair FIFO entry holds only the tag (8 bits when the slot is kept one-hot).
+The seed takes the tag at issue, and every ring stage carries a record of
+42 bits: a valid bit, the pass count (2 bits), the tag and the two arc lengths
+(32 bits). The pair number ``{pos_index, neg_index}`` of the result word is
+formed at the exit read from the held position's ``pos_index`` and the tag's
+``neg_index``.
+
+Schedule
+~~~~~~~~
+
+Cycles are counted from the issue cycle T, in which the engine's issue is high
+and the pair's tag stands at the head of the FIFO. The phase of a cycle is the
+value of the tile's four-cycle count in that cycle, and phases are taken
+modulo 4. Every pair of engine e is issued in phase e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+     - Phase
+   * - issue (the seed takes the tag)
+     - T
+     - e
+   * - seed stage 0 (S1 and S2, azimuth read)
+     - T + 1
+     - e + 1
+   * - seed stage 1 (S3, shared pair table)
+     - T + 2
+     - e + 2
+   * - seed stage 2 (S4 product)
+     - T + 3
+     - e + 3
+   * - seed stage 3 (S4 rounding and clamp, curvature read for ring entry)
+     - T + 4
+     - e
+   * - ring stage s of pass j (s = 0 to 16, j = 0 to 3)
+     - T + 5 + 17 j + s
+     - e + 1 + j + s
+   * - finish start (ring stage 16 of pass 3, exit read and capture)
+     - T + 72
+     - e
+   * - finish offset f (f = 0 to 14)
+     - T + 73 + f
+     - e + 1 + f
+   * - result word valid at the engine output
+     - T + 88
+     - e
+
+Engine e takes pairs only in phase e, so every pair enters ring stage 0 in
+phase e + 1. After j passes it is back at stage 0 in phase e + 1 + j, because
+17 j mod 4 = j. For j = 1 to 3 that is never e + 1, so a pair that enters
+never finds stage 0 taken by one that returns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring stage
+     - Work
+     - Multipliers
+   * - 0
+     - P1 turn products ``curv * s`` of both tracks
+     - 2
+   * - 1
+     - P1 rounding of the turns and half turns
+     -
+   * - 2
+     - P1 direction and chord angles, rounded to table indexes (azimuth read)
+     -
+   * - 3
+     - P2 from four pair tables
+     -
+   * - 4
+     - P3 point products and P4 tangent cross products
+     - 6
+   * - 5
+     - P3 and P4 rounding, sign and magnitude of D
+     -
+   * - 6
+     - P5 point offset and P7 reciprocal
+     -
+   * - 7
+     - P6 normal products
+     - 2
+   * - 8
+     - P6 rounding with the sign of D applied (P8)
+     -
+   * - 9
+     - P8 step product
+     - 1
+   * - 10
+     - P8 rounding and clamp
+     -
+   * - 11
+     - P9 vertex offset products
+     - 2
+   * - 12
+     - P9 rounding
+     -
+   * - 13
+     - P9 clamp and the P10 offsets from both points
+     -
+   * - 14
+     - P10 projection products
+     - 4
+   * - 15
+     - P10 rounding
+     -
+   * - 16
+     - P10 new arc lengths, then back to stage 0 (curvature read) or out to
+       the finish (exit read)
+     -
+
+The finish has four multiply units, and each takes four products of a pair,
+one in each phase. A unit's operand registers load at the end of the offset
+given below, and its product is registered whole at the end of the next
+offset. Offset -1 is the start cycle, T + 72.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Operands loaded at the end of offset
+   * - 0
+     - -1 (``curvA``, ``sA``), 0 (``Vx``, ``Vx``), 1 (``tanlA``, ``tanlB``),
+       6 (``uxA``, ``uxB``)
+   * - 1
+     - -1 (``curvB``, ``sB``), 1 (``Vy``, ``Vy``), 6 (``ptA``, ``uyA``),
+       8 (copy of ``uyA``, ``uyB``)
+   * - 2
+     - 4 (``aA``, ``aB``), 5 (``ptA``, ``uxA``), 7 (``ptB``, ``uxB``),
+       10 (``Px``, ``Px``)
+   * - 3
+     - 5 (``ptA``, ``ptB``), 7 (``ptB``, ``uyB``), 10 (``Py``, ``Py``),
+       12 (``Q``, ``G``)
+
+Track reads
+~~~~~~~~~~~
+
+Each engine has four reads of the tracks. A read takes track A from held
+position ``slot`` and track B from store entry ``neg_index mod (8 x E)`` of
+the tag given, through a combinational multiplexer, and delivers its data in
+the cycle shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Cycle
+     - Tag
+     - Fields of A and B
+     - Taken by
+   * - seed
+     - T + 1 (seed stage 0)
+     - the seed's
+     - ``phi``
+     - half-angle register (S1, S2)
+   * - ring entry
+     - T + 4 when the pair enters, and T + 21 + 17 j for j = 0 to 2 when it
+       returns from stage 16
+     - the seed's when the pair enters, else that of stage 16
+     - ``curv``
+     - curvature registers of stage 0, loaded with the record (P1)
+   * - ring azimuth
+     - T + 7 + 17 j for j = 0 to 3 (stage 2)
+     - that of stage 2
+     - ``phi``
+     - direction and chord index adders (P1)
+   * - exit
+     - T + 72 (stage 16 of pass 3)
+     - that of stage 16
+     - ``curv``, ``phi``, ``tanl``, and ``pos_index`` of A
+     - finish capture registers, and the first operands of units 0 and 1
+
+The registers that take read data load only when their stage holds a pair, so
+the multiplier inputs still hold still while an engine is empty.
+
+Track lifetime
+~~~~~~~~~~~~~~
+
+A store entry must hold its negative track until the exit read of the last
+pair that names it. Let negative n be loaded at a tile in cycle t. Its pairs
+are pushed into the FIFO at the ends of cycles t + 2, t + 3 and t + 4, so
+each pair is in the FIFO by t + 5 with at most three entries ahead of it.
+While the FIFO holds a pair, an issue falls in every four cycles (at least the
+one in phase 0), so the pair is issued at T <= t + 20. Its last read is the
+exit read at T + 72 <= t + 92. The entry is written next by negative
+n + 8 x E. Dispatch sends the negatives in index order and at least 12 / E
+cycles apart, so that write comes in cycle t + 8 x E x 12 / E = t + 96 at the
+earliest, and the entry changes on the edge that ends that cycle. The design
+margin is therefore four cycles at every value of E. It rests only on the
+FIFO's depth and the dispatch's interval, not on the pattern of arrivals. The
+negatives of the next event are sent only after every tile has raised
+``coll_done``, when no pair of this event is left. A dispatch that sent
+negatives closer than 12 / E cycles apart would need a deeper store.
+
+The bounds that actually occur at the dispatch's interval are tighter. Pairs
+never arrive faster than the engines take them (three every 12 / E cycles at
+most), so no pair of an earlier negative is still queued at t + 5, and the
+FIFO never holds more than three pairs. The FIFO still has four entries. The
+latest issue then depends on the phase of t, and these bounds also hold with
+extra gaps between negatives and with cut failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_ENGINES``
+     - Latest issue
+     - Latest exit read
+     - Next write of the entry
+     - Margin (cycles)
+   * - 1
+     - t + 14
+     - t + 86
+     - end of t + 96
+     - 10
+   * - 2
+     - t + 9
+     - t + 81
+     - end of t + 96
+     - 15
+   * - 3
+     - t + 6
+     - t + 78
+     - none within an event (24 entries)
+     -
+
+In the full-load pattern at E = 1 (three held tracks, every pair passing,
+negatives 12 cycles apart), the third pair of negative n is issued at t + 12,
+t + 11, t + 14 or t + 13 when (t minus the cycle of phase 0) mod 4 is 0, 1, 2
+or 3. At the values 0 and 1 the FIFO never holds more than two pairs. The
+full-load workload has a period of 416 cycles and an interval of 12, both
+multiples of 4, so every negative of a run meets the count at the same one of
+these four alignments, and its margin at E = 1 is 10 to 13 cycles, never the
+four of the design bound.
+
+The held positive tracks are read until the same exit read. A held position is
+written only by a positive word, and the positive words of an event follow its
+configuration word 0. Dispatch sends that word only after every tile has
+raised ``coll_done`` for the previous event, and a tile raises ``coll_done``
+only when its pair former, its FIFO and its engines are empty. No pair of the
+previous event is then left to read the old track.
+
+Direction tables
+~~~~~~~~~~~~~~~~
+
+Every sine and cosine comes from a pair table (`Pair table`_). The ring has
+four at stage 3, one each for ``phi`` and ``psi`` of both tracks, and each of
+them is read in every cycle at full load. The finish has one, which the seed
+shares. The finish reads it at offset 3 with track A's direction index and
+loads ``uxA`` and ``uyA``, and at offset 4 with track B's index and loads
+``uxB`` and ``uyB``. The seed reads it in seed stage 1 with the index of the
+half angle (S3) and takes the cosine. The table's address multiplexer selects
+the seed in seed stage 1, track A at offset 3 and track B at offset 4.
+
+The seed takes the cosine through an output select of its own, V0 when bit 8
+of k is 1 and V1 otherwise, without the negation of the cosine rule
+(`Pair table`_). This is exact, because the half angle h lies between -16384
+and 16384, so k lies in 768 to 1023 or 0 to 256 and the cosine is never
+negative. Bits 9 and 8 of k differ there only at k = 256, where V0 is
+``QS[0] = 0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Cycle
+     - Phase
+   * - finish, track A (offset 3)
+     - T + 76
+     - e
+   * - finish, track B (offset 4)
+     - T + 77
+     - e + 1
+   * - seed stage 1
+     - T + 2
+     - e + 2
+
+Phase e + 3 is free, and no two requests meet in one cycle. Every pair of the
+engine is issued in phase e and starts the finish 72 cycles later, also in
+phase e, so the seed and the finish always ask in different phases. The seed
+holds one pair at a time in stage 1, and two pairs start the finish at least
+four cycles apart, so offset 3 of one pair never meets offset 4 of another.
+The finish's requests come 74 and 75 cycles after the seed's request for the
+same pair, two and three phases later. If you change the seed or the ring so
+that the finish moves by n cycles against the seed's table read, the sharing
+holds only when n mod 4 is 0 or 3. Otherwise the seed needs a table of its
+own.
+
+A direction register that the finish loads at the end of offset f is loaded
+again by the next pair at the end of offset f + 4 at the earliest, so it must
+be read no later than offset f + 4. Unit 1 takes ``uyA`` for F7 at offset 8,
+five offsets after it was loaded. A second register therefore copies ``uyA``
+at the end of offset 7, on the earliest edge that can load the next pair's
+``uyA``, and unit 1 takes that operand from the copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loaded at the end of offset
+     - Read at offset
+   * - ``uxA``
+     - 3
+     - 5 (unit 2), 6 (unit 0)
+   * - ``uyA``
+     - 3
+     - 6 (unit 1)
+   * - copy of ``uyA``
+     - 7
+     - 8 (unit 1)
+   * - ``uxB``
+     - 4
+     - 6 (unit 0), 7 (unit 2)
+   * - ``uyB``
+     - 4
+     - 7 (unit 3), 8 (unit 1)
+
+A pair makes 19 pair-table reads: one in the seed, 16 in the ring and two in
+the finish. The tables are combinational and hold no state.
+
+Engine reset
+~~~~~~~~~~~~
+
+A ``clk_trig`` reset clears the negative valid bit, the pair mask and the FIFO
+count of the pair former, the held-track count and the four-cycle count of
+``dtf_tile_ctrl``, and the valid bits of every seed stage, ring stage and
+finish offset. The three valid bits of the held tracks are not registers of
+their own. ``dtf_tile_ctrl`` decodes them from the held-track count (position p
+is valid while the count is above p), so the reset clears them with the count,
+and configuration word 0 clears the count again at the start of every event.
+The track store, the held tracks and the tags are not reset. A negative track
+is loaded only while the held-track count is above 0, so no pair exists after
+a reset until new positive words have been stored and a negative track has
+been loaded. The tag of each pair then names the entry written on that load's
+own edge, so no tag can read an entry left from before the reset. No reset
+path is added, so the minimum length of the ``clk_trig`` reset is the one
+derived in `Reset lengths`_. The store and the tags carry data only, and no
+control output depends on them in the four-state simulation.
+
+Engine checks
+~~~~~~~~~~~~~
+
+Three simulation checks guard the store and the shared table. Like every RTL
+check they are held off until their module's reset has been seen low, and
+synthesis reads the RTL without them. Each must be seen to fail on the bad
+input given.
+
+The checks use the pair former's negative valid bit, pair mask and FIFO
+count. The negative valid bit is set on the edge that loads a negative track
+and falls on the next edge, unless that edge loads another one. It is therefore high for one cycle,
+in which the cuts of that negative's pairs are evaluated. The pair mask has one
+bit for each held position and is loaded at the end of that cycle with the
+positions whose pair passes (valid held track, both track cuts and the pair
+cut). In every later cycle in which the mask is not zero, the tag of its lowest
+set position enters the pair FIFO and that bit is cleared. The pair former
+holds a negative track while the negative valid bit is set, and a pair while
+the pair mask or the FIFO count is not zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - Bad input that makes it fail
+   * - ``store_entry_match``
+     - Beside each store entry a register keeps the full ``neg_index`` of its
+       last write. At every read whose stage holds a pair, that copy equals
+       the tag's ``neg_index``. Only the check reads the copies, so synthesis
+       removes them.
+     - a tile bench at E = 1 with one held positive track and negatives every
+       8 cycles, which rewrites an entry 64 cycles after its write while its
+       pair is still in the ring
+   * - ``direction_table_single``
+     - In every cycle at most one of seed stage 1, finish offset 3 and finish
+       offset 4 holds a pair.
+     - an engine built to read track B at offset 5, fed one pair every four
+       cycles
+   * - ``positive_load_idle``
+     - A positive track is never loaded while the negative valid bit is set,
+       while the pair mask or the FIFO count is not zero, while an engine is
+       issued a pair or while an engine is busy.
+     - a tile bench that sends a positive word while a pair is in the ring
+
+At E = 3 every negative index has its own entry, so ``store_entry_match`` can
+fail only at E = 1 and 2. An entry reused by the next event is what
+``positive_load_idle`` excludes.
+
+The ring already checks that the operands of each multiplier stage hold still
+while the stage is empty. The operand check of ring stage 0 (``turn_hold``)
+asserts that in every cycle in which ring stage 0 holds no pair, its two
+curvature registers and its two arc lengths keep the values of the cycle
+before. Its bad input is a ring built to load the curvature registers in
+every cycle, in a tile bench at E = 1 with one held positive track and
+negatives of different curvature every 12 cycles, which leaves stage 0 empty
+in eight of every 12 cycles.
+
+The full-load workload reuses the store entries at E = 1 with the margin of
+its one alignment (`Track lifetime`_) and fills every phase of the shared
+table, and the testbench compares every result word with the model. That
+workload meets only one of the four alignments, so the tile's unit bench
+covers the other three and the FIFO's upper entries. The benches need these
+cases:
+
+- both outputs of the pair table at all 1,024 indexes against ``CS`` of the
+  reference model, which must report four differences when one stored
+  difference is changed
+- a ``clk_trig`` reset at its minimum length while pairs are in the ring, then
+  an event whose negatives reuse the same entries, with its first track taken
+  in the first cycle that ``trk_ready`` allows
+- in the tile's unit bench, the full-load pattern (three held positive tracks,
+  24 negatives 12 / E cycles apart, every pair passing) at each of the four
+  values of (first negative minus phase 0) mod 4, for example with the first
+  negative held back 0 to 3 cycles after the reset, every result word against
+  the model
+- in the tile's unit bench at E = 1, three held positive tracks with every
+  pair passing and two negatives 6 cycles apart, which fills the FIFO's third
+  and fourth entries at every alignment, every result word against the model
+- each check above, and the operand check of ring stage 0, on its bad input
+
+Engine timing
+~~~~~~~~~~~~~
+
+A read adds a multiplexer of about 100 ps to a path that had room for it in the
+synthesized netlist of release 1.0 (ideal-clock slack without wires, run r20):
+seed stage 0 (357 ps), the recirculation into ring stage 0 (711 ps), ring
+stage 2 (370 to 450 ps) and the finish's capture (about 900 ps). The P1
+products have only 25 to 44 ps, so the curvatures are registered at stage 0
+and the multipliers start from registers. The pair table's 9-bit addition,
+about 100 ps, falls in ring stage 3 (392 ps), in finish offsets 3 and 4, which
+also gain the shared table's address multiplexer, and in seed stage 1.
+
+Seed stage 1 has the tightest budget. Its cosine path had 214 ps, and it loses
+about 100 ps to the addition and about 30 ps to the 3:1 address multiplexer at
+SS. 5% OCV on a path of about 0.85 ns takes about 40 ps more, which leaves
+about 40 ps for the wires from the seed to the finish's table and back. The
+seed's output select without the negation (`Direction tables`_) shortens the
+path after the table. If seed stage 1 still misses timing at the first
+placement, the seed gets a table of its own again (about +580 cells, as in
+release 1.0), and the shared table then serves only the finish.
+
+The store's outputs fan out to four reads in every engine, so the store and
+its multiplexers are placed beside the seed and ring stage 0. The first
+placement is checked at the endpoints of seed stages 0 and 1, ring stages 0, 2
+and 3, and finish offsets 3 and 4.
+
+The first synthesis of the 1.1 RTL (ideal clocks, no wires, SS with 5% OCV)
+found the reads dearer than estimated above: seed stage 0 fell from 357 to
+121 ps, because the tag's fan-out buffers and the 8:1 multiplexer take about
+230 ps, ring stage 2 from 405 to 190 ps for track B, finish offsets 3 and 4
+from 286 to 154 to 168 ps, and ring stage 3 from 391 to 275 to 301 ps. Seed
+stage 1 kept 219 ps, because the old fold and negation went with the new
+addition and multiplexer.
 
 Clocks, resets and modes
 ------------------------
@@ -559,7 +1100,8 @@ tiles are lost, a result packet being sent stops without ``res_last``, and the
 event number restarts at 0. The receiver discards a packet cut short this way;
 the reset of the block is part of the trigger's reset, which the receiver sees
 too. The configuration registers keep their values, and the ``clk_trig`` shadow
-is reloaded from them in full before ``trk_ready`` rises again.
+is reloaded from them in full before ``trk_ready`` rises again. The track
+stores and the pair tags of the tiles are not reset (`Engine reset`_).
 
 The sender abandons an event that a ``clk_trig`` reset cut, and its first word
 after the reset is the first track of a new event. The block keeps nothing of
@@ -596,6 +1138,11 @@ the always-on set are clocked.
 
 The operand registers of every multiplier load only when their pipeline slot
 holds a pair, so the multiplier inputs hold still while an engine is empty.
+
+The track store and the held tracks sit behind the pair former's gate and are
+written only when a track is loaded, while that gate is open. The engines read
+them without a clock, so an engine that is still working is not disturbed when
+the pair former's clock stops.
 
 In the layout the levels are merged to keep the clock tree shallow. Each level 2
 gate's enable is ANDed into the level 3 gates below it, which then sit beside
@@ -681,20 +1228,151 @@ table):
      - 14,768
      - 18,867
 
-One engine is about 46,600 cells: the iteration ring 28,200 (17 multipliers and
-eight sine tables working every cycle), the finish 9,600 and the seed 1,500,
-plus the table ROMs. One engine is therefore the value nearest the planned
-26,000 cells. The tile is about twice the plan, and stays inside the size
-check's ceiling of 1.5 times the specification's limit of 52,000 cells. The
-top's own logic is 10,641 cells against its estimate of 16,000. Registering
-every product whole before its rounding (run r6) took the one-engine tile to
-57,215 cells, still inside the ceiling, so the whole block is about
-8 x 57,000 + 11,000 = 469,000 cells.
+One engine was about 46,600 cells in that synthesis: the iteration ring 28,200
+(17 multipliers and eight sine tables working every cycle), the finish 9,600
+and the seed 1,500, plus the table ROMs. One engine is therefore the value
+nearest the planned 26,000 cells. The top's own logic is 10,641 cells against
+its estimate of 16,000. Registering every product whole before its rounding
+(run r6) took the one-engine tile to 57,215 cells.
+
+The tile of release 1.0 (run r18) synthesizes to 56,781 cells and 7,539
+flip-flops (7,501.7 um2 at SS). That is about twice the plan and 9% over the
+specification's limit of 52,000 cells, inside the size check's ceiling of
+1.5 times that limit. Run r20 divides it as follows.
+
+.. list-table:: Tile of release 1.0 by unit (run r20)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Multiplier cells
+   * - Iteration ring
+     - 31,619
+     - 4,701
+     - 19,112 (17 multipliers)
+   * - Finish
+     - 9,629
+     - 1,092
+     - 5,512 (4 multipliers)
+   * - Seed
+     - 1,488
+     - 189
+     - 1,002 (1 multiplier)
+   * - Sine tables (eight in the ring, seed, finish)
+     - 5,841
+     - 0
+     -
+   * - Reciprocal and dip secant tables
+     - 1,121
+     - 0
+     -
+   * - Pair former
+     - 2,587
+     - 571
+     -
+   * - Window and keeper
+     - 3,404
+     - 585
+     -
+   * - Control, pin registers and root gates
+     - 1,092
+     - 401
+     -
+   * - Tile
+     - 56,781
+     - 7,539
+     - 25,626
+
+Most of the ring's flip-flops were the pair record that every stage carried:
+both tracks (1,632), the pair number (170) and the arc lengths (544). The
+track store and pair tags remove the first two, and the pair tables replace
+the ten sine tables. The figures below are estimates from unit trials at the
+flow's synthesis settings (run r20), made before the RTL of release 1.1.
+
+.. list-table:: Expected tile of release 1.1 (estimates, run r20)
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Flip-flops
+     - Basis
+   * - Release 1.0 (run r18)
+     - 56,781
+     - 7,539
+     - synthesized netlist
+   * - Ring record with tags, track store and its reads
+     - -2,129
+     - -1,299
+     - ring record of release 1.0 (4,123 cells) against the tagged record
+       with an 8-entry store (1,994 cells)
+   * - Seed holding the tag
+     - about -200
+     - -99
+     - register count
+   * - Pair FIFO of tags, head multiplexer removed
+     - about -690
+     - -256
+     - register count
+   * - Seed azimuth read
+     - about +100
+     - 0
+     - multiplexer estimate
+   * - Curvature registers of ring stage 0
+     - about +70
+     - +32
+     - register count at 2.2 cells each
+   * - Four pair tables in the ring
+     - -832
+     - 0
+     - table trials (two single tables 1,178 cells, one pair table 970)
+   * - Shared pair table in the finish, seed table removed
+     - about -200
+     - 0
+     - table trials (582 cells removed, 603 grown to 970, address
+       multiplexer about 20)
+   * - Copy of ``uyA`` in the finish
+     - about +35
+     - +16
+     - register count at 2.2 cells each
+   * - Release 1.1
+     - about 52,900
+     - about 5,930
+     -
+
+The track store and pair tags save about 2,850 cells and the pair tables about
+1,000. The tile of release 1.1 is then still about 2% over the limit of
+52,000 cells. After layout, the routed tile of r18 held about 0.83 hold
+buffers for every flip-flop, so the 1,600 fewer flip-flops should also save
+about 1,300 hold buffers. The top's own logic (10,641 cells) is the same in
+both releases, so the whole block is 8 x 56,781 + 10,641 = 464,889 cells,
+about 465,000, in release 1.0 and about 8 x 52,900 + 10,641 = 434,000 in
+release 1.1.
+
+The planned 26,000 cells cannot be reached with one engine at one pair every
+four cycles. A pair needs 85 products (one in the seed, 17 in each of the four
+passes and 16 in the finish), so an engine makes 21.25 products a cycle and
+needs 22 multipliers. At about 1,100 to 1,200 cells each they take 25,626
+cells in release 1.0. The five pair tables of release 1.1 (about 970 cells
+each) add about 5,000 cells. These two parts alone exceed 26,000 cells before
+any register, the pair former or the keeper is counted.
 
 The tile core is sized for 58% starting utilization from the synthesized area.
-With one engine (7,545 um2 of cells in run r6) the core is 131.7 x 98.8 um.
-Two rows of four tiles with channels of 4 um, a spine of about
-12 um and the SRAM column at the west end set the die.
+In release 1.0, with one engine (7,545 um2 of cells in run r6), the core is
+131.7 x 98.8 um. Two rows of four tiles with channels of 4 um, a spine of
+about 12 um and the SRAM column at the west end set the die of release 1.0.
+
+The tile of release 1.1 is about 3,850 cells smaller, so in the core of
+release 1.0 it would start at about 52 to 54% (an estimate scaled from the
+area of run r18), below the 58% that the floorplan is built for. Its core is
+therefore sized again from the synthesized cell area of release 1.1 at 58%
+starting utilization, once the RTL of release 1.1 is frozen. The top's
+outline then follows from the new tile as in release 1.0: eight tiles in two
+rows of four either side of the spine, channels of at most 10 um and the SRAM
+column at the west end. The die, the channels, the bumps over the die and the
+feed points (`Power grid`_) are derived again at that point. Until then, the
+core, die, channel, bump and feed-point figures in this document are those of
+release 1.0.
 
 Power grid
 ----------
@@ -722,10 +1400,12 @@ metal. The sign-off drop analysis takes its sources from a bump array of
 along each row. Each bump lands on a pad 16 um square whose via stacks reach
 every M7 strap of its net under it, so the feed points are the crossings of
 those M7 straps with the same net's M6 straps under the pad (60 VDD and 55 VSS
-bumps, 8,496 and 7,920 feed points, written by the feed-point script from the
-top's grid). The static drop at the top must stay within 1.5% of the supply,
-and the tile's own drop, from its M5 pins, within the other 1.5% of the 3% that
-each rail is allowed.
+bumps, 8,496 and 7,920 feed points in release 1.0, written by the feed-point
+script from the top's grid). The bumps and feed points follow from the die,
+so they are derived again with the outline of release 1.1 (`Sizes`_). The
+static drop at the top must stay within 1.5% of the supply, and the tile's own
+drop, from its M5 pins, within the other 1.5% of the 3% that each rail is
+allowed.
 
 Event timeline
 --------------

@@ -13,10 +13,14 @@ Reference model
 both directions, the table entries that the specification names, the packing
 of configuration and result words, and eight physically generated pairs from
 displaced vertices, whose fitted vertices must lie within 5% of the true
-radius. ``model/gen_tables.py`` writes the three ROM modules, and
+radius. ``model/gen_tables.py`` writes the three ROM modules.
 ``model/gen_engine_vectors.py`` writes 1,873 engine vectors (random words,
 physical pairs, edge cases and pairs that reach each saturation) with the
-state after every pass.
+state after every pass. It also writes ten event streams of three positive and
+24 negative tracks each (720 pairs, four of them from one displaced vertex,
+three of random words and three of edge values), one line a pair in the order
+in which a tile issues them, and both outputs of the pair table at all 1,024
+indexes from ``CS``.
 
 Unit benches
 ------------
@@ -27,16 +31,110 @@ Unit benches
    * - Command
      - What it checks
    * - ``make unit-engine``
-     - every engine vector one pair every 4 cycles, again in random bursts,
-       and a reset with pairs in flight; every result word and its arrival
-       88 cycles after the pair
+     - both pair table outputs and the cosine magnitude at all 1,024 indexes
+       against ``CS``; the event streams back to back, one pair every 4
+       cycles; every engine vector, up to three for each load of the held
+       positions; both again with gaps of whole four-cycle steps; a reset with
+       the ring full, followed in the first cycle after it by an event on the
+       same store entries. Every result word and its arrival 88 cycles after
+       the pair, and every track read against the schedule and the store.
    * - ``make unit-tile``
-     - the tile with the real engine: collection answers exactly 4 cycles
-       after each pop, ``coll_done``, the pairs that reach the engine, the
-       root clock stopped and the pair, keeper and engine gate enables low in
-       idle cycles, the finish's magnitude registers loading only at offset 0,
-       and the keeper against a reference list over 40,000 random cycles, in
-       about a sixth of which an insertion and a pop meet
+     - the tile with the real engines at E = 1, 2 and 3: collection answers
+       exactly 4 cycles after each pop, ``coll_done``, the root clock stopped
+       and the pair, keeper and engine gate enables low in idle cycles, the
+       finish's magnitude registers loading only at offset 0, every issued
+       pair against the model's pairs, every engine result against the model
+       88 cycles after its issue, every read against the store, and the keeper
+       against a reference list over 40,000 random cycles, in about a sixth of
+       which an insertion and a pop meet. Then the two fault cases of the
+       tile's checks, and the E = 2 cases again in Icarus with four states.
+
+Track store and pair tables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine bench plays the pair former. It keeps three held positions and a
+store of 8 x E entries (E = 1) indexed by ``neg_index mod (8 x E)``, and
+answers the engine's four reads from the tags in the same cycle. The held
+positions are loaded only while the engine is empty. Each negative is loaded
+either in the cycle in which its first pair is issued, which is the last edge
+that the seed read at T + 1 sees, or in the cycle of the exit read of the
+entry's previous track, which is the first edge that this read does not see.
+A copy of the bench that loaded one cycle later or earlier than that gave 1,898 and 81
+wrong result words on the RTL, so an engine that reads one cycle off fails.
+``R_REF`` is random whenever no pair is in the seed.
+
+The tile bench follows the loads at the pair former's ports and keeps its own
+copy of the held positions and the store. ``tests/unit/tile_cases.py`` writes
+the pair mask of each negative from the model's cuts beside it, and the bench
+builds the FIFO from it (the k-th passing pair of a negative loaded in cycle t
+enters at the end of t + 2 + k). At every edge the bench checks that each
+issued tag is the FIFO head, that a waiting pair is issued in its engine's
+phase, that no pair is issued later than t + 14, t + 9 or t + 6 at E = 1, 2
+and 3 (t + 20 when negatives come closer than 12 / E), that no store entry is
+loaded within four cycles of its last read, and that at most one request
+reaches an engine's shared pair table in a cycle. It also counts the cycles in
+which the shared table serves finish offset 3, offset 4 and seed stage 1 in a
+row, which must happen in every engine.
+
+.. list-table:: Tile cases of the track store (``make unit-tile``)
+   :header-rows: 1
+
+   * - Case
+     - Content
+     - Result
+   * - full-load pattern at each alignment
+     - three held positive tracks, 24 negatives exactly 12 / E apart, every
+       pair passing, the first negative held back 0 to 3 cycles after a
+       reset, and a second such event back to back
+     - E = 1: latest issue t + 12, 11, 14 and 13 at (t minus phase 0) mod 4
+       of 0 to 3, store margins 12, 13, 10 and 11 cycles, FIFO at most 3. The
+       bench fails when the latest issue differs from the specification
+       (Track lifetime). E = 2: t + 8 or 9, margins 16 or 15. E = 3: t + 5 or
+       6, no entry reused within an event.
+   * - FIFO's upper entries
+     - E = 1, the same event with negatives 0 and 1 six cycles apart, then
+       negative 2 after 18 cycles and the rest 12 apart, at each alignment
+     - the FIFO holds four pairs at every alignment, latest issue t + 20
+   * - reset in mid-event
+     - a reset of 16 cycles after negative 10 of a full event, then a new
+       event in the same tile whose configuration word 0 comes in the first
+       cycle after the tile's own reset has ended
+     - every pair of the new event reads the entries it loaded
+   * - shared pair table
+     - every case above
+     - 885 three-request runs at E = 1, about 200 in each engine at E = 2 and
+       about 60 at E = 3
+
+.. list-table:: Checks of the store and the shared table on their bad inputs
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Outcome
+   * - ``store_entry_match``
+     - ``tile_cases.py --fault store``: E = 1, one held positive track,
+       negatives every 8 cycles
+     - fires at the exit read of negative 0's pair, after negative 8 has
+       rewritten entry 0
+   * - ``positive_load_idle``
+     - ``tile_cases.py --fault positive``: two held positive tracks, then a
+       positive word for the third held position three cycles after
+       negative 3
+     - fires on the load of that word
+   * - ``direction_table_single``
+     - ``engine_tb +fault=direction_table``: the second pair issued 74 cycles
+       after the first, so that its seed stage 1 meets the first pair's
+       finish offset 3, as a finish moved by two cycles against the seed
+       would
+     - fires in the cycle of the meeting
+   * - pair table sweep
+     - ``tests/faults/pair_table_changed.py``: the expected outputs of a pair
+       table with ``CD0[142]`` raised by one
+     - exactly four differences in the sine and cosine, and two in the
+       cosine magnitude
+
+``make unit-engine`` and ``make unit-tile`` fail unless each bad input trips
+its own check.
 
 Top-level testbench
 -------------------
@@ -291,15 +389,27 @@ No run reaches the points below, and none is excluded.
    * - ``dtf_seed``: the seed arc length clamped at either end (S4)
      - ``R_REF`` is at most 32,767 and the cosine of half the opening lies
        between 0 and 16,384.
-   * - ``dtf_recip_rom`` entry 0, the ``default`` arms of ``dtf_sec_rom`` and
-       ``dtf_sincos_rom``
-     - The reciprocal index has a floor of 1 or 4, the secant index is at
-       most 128 and the folded sine index at most 256.
+   * - ``dtf_recip_rom`` entry 0, the ``default`` arm of ``dtf_sec_rom``
+     - The reciprocal index has a floor of 1 or 4 and the secant index is at
+       most 128. The pair table's case statement covers all 256 rows and has
+       no default arm.
    * - ``dtf_reset_sync``: the reset bypass in test mode
      - The functional testbench holds ``test_mode`` low.
 
 Known weaknesses
 ----------------
+
+- The operand check of ring stage 0 (``turn_hold``) has not yet been seen to
+  fail. Its bad input is a ring built to load its curvature registers in every
+  cycle, which is a change to the RTL and not to a bench's input.
+- The bad input of ``direction_table_single`` is a pair issued out of phase,
+  not an engine built to read track B at offset 5. Both make two requests meet
+  at the shared table.
+- The tile registers ``rst_n`` at its pins, so its logic leaves a reset one
+  cycle after the pin, and a word sent in the pin's first cycle is not taken.
+  The tile's unit bench therefore sends the first word after a reset one cycle
+  later. The top-level testbench meets the case of the track port, in which
+  the first track after a ``clk_trig`` reset waits for ``trk_ready``.
 
 - The tile's control mutants meet their bar with no mutant to spare (14 of
   20). Of the six survivors, two change only which registers are clocked and

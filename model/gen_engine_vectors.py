@@ -205,6 +205,64 @@ def clamp_group(generator, tries, per_site):
     return cases
 
 
+# Event streams
+
+def vertex_track(curv, radius, azimuth, tanl, z0):
+    arc, phi, direction = model.track_through(curv, radius, azimuth)
+    return model.pack_track(curv, model.angle_units(phi), tanl, z0, 15)
+
+
+def physical_event(generator):
+    # Every track of the event leaves the beam line through one displaced vertex
+    while True:
+        r_ref = generator.choice([256, 1024, 4096, 16384])
+        radius = generator.uniform(0.3, 3.0) * r_ref
+        azimuth = generator.uniform(0, 2 * math.pi)
+        limit = int(0.95 * 2 / (radius * model.curvature_per_length(1)))
+        if limit >= 200:
+            break
+    top = min(16000, limit)
+    positives = [vertex_track(generator.randint(100, top), radius, azimuth, generator.randint(-32768, 32767),
+                              generator.randint(-2048, 2047)) for _ in range(3)]
+    negatives = [vertex_track(-generator.randint(100, top), radius, azimuth, generator.randint(-32768, 32767),
+                              generator.randint(-2048, 2047)) for _ in range(24)]
+    return positives, negatives, r_ref
+
+
+def random_event(generator):
+    r_ref = generator.choice([1024, generator.randrange(1 << 15)])
+    return ([random_track(generator, 1) for _ in range(3)], [random_track(generator, -1) for _ in range(24)], r_ref)
+
+
+def biased_event(generator):
+    r_ref = generator.choice([0, 1, 1024, 16384, 32767, generator.randrange(1 << 15)])
+    return ([biased_track(generator, 1) for _ in range(3)], [biased_track(generator, -1) for _ in range(24)], r_ref)
+
+
+def event_lines(events, generator):
+    # One line a pair, in the order a tile issues them: each negative with held positions 0, 1, 2
+    lines = []
+    for number, (positives, negatives, r_ref) in enumerate(events):
+        tile = generator.randrange(8)
+        for neg_index, track_neg in enumerate(negatives):
+            for slot, track_pos in enumerate(positives):
+                case = (track_pos, track_neg, 3 * tile + slot, neg_index, r_ref)
+                result = evaluate(case)[0]
+                lines.append("%02x %d %016x %02x %016x %02x %04x %016x\n"
+                             % (number, slot, track_pos, 3 * tile + slot, track_neg, neg_index, r_ref, result))
+    return lines
+
+
+# Pair table outputs
+
+def pair_table_lines():
+    lines = []
+    for k in range(1024):
+        cosine, sine = model.cs(k << 6)
+        lines.append("%03x %s %s %s\n" % (k, hex_value(sine, 16), hex_value(cosine, 16), hex_value(abs(cosine), 16)))
+    return lines
+
+
 # Output
 
 def write_steps(path, cases):
@@ -256,6 +314,25 @@ def main():
     path = os.path.join(args.out_dir, "engine_steps.txt")
     write_steps(path, groups[0][1][:args.step_cases])
     print("gen_engine_vectors: wrote %s (%d cases)" % (os.path.normpath(path), args.step_cases))
+
+    # Draw the event streams from a generator of their own, so that the vectors above stay as they are
+    generator = random.Random(SEED + 1)
+    events = ([physical_event(generator) for _ in range(4)] + [random_event(generator) for _ in range(3)]
+              + [biased_event(generator) for _ in range(3)])
+    lines = event_lines(events, generator)
+    path = os.path.join(args.out_dir, "engine_events.txt")
+    with open(path, "w") as handle:
+        handle.write(HEADER)
+        handle.write("# event slot track_pos pos_index track_neg neg_index r_ref result\n")
+        handle.writelines(lines)
+    print("gen_engine_vectors: wrote %s (%d events, %d pairs)" % (os.path.normpath(path), len(events), len(lines)))
+
+    path = os.path.join(args.out_dir, "pair_table.txt")
+    with open(path, "w") as handle:
+        handle.write(HEADER)
+        handle.write("# index sine cosine cosine_magnitude, from CS of the model\n")
+        handle.writelines(pair_table_lines())
+    print("gen_engine_vectors: wrote %s (1024 indexes)" % os.path.normpath(path))
 
     print("gen_engine_vectors: clamps and limits reached (pairs)")
     for site in sorted(reached):

@@ -4,13 +4,22 @@ module dtf_finish (
   input             clk,
   input             rst_n,
   input             start_valid,
-  input      [47:0] start_pos_track,
-  input      [47:0] start_neg_track,
-  input      [9:0]  start_pair_index,
+  input      [15:0] start_curv_a,
+  input      [15:0] start_phi_a,
+  input      [15:0] start_tanl_a,
+  input      [15:0] start_curv_b,
+  input      [15:0] start_phi_b,
+  input      [15:0] start_tanl_b,
+  input      [4:0]  start_pos_index,
+  input      [4:0]  start_neg_index,
   input      [15:0] start_arc_length_a,
   input      [15:0] start_arc_length_b,
   input      [15:0] start_vertex_x,
   input      [15:0] start_vertex_y,
+  // Pair table shared with the seed
+  input             seed_table_read,
+  input      [9:0]  seed_table_index,
+  output     [15:0] seed_table_cosine,
   output reg        result_valid,
   output reg [63:0] result,
   output            busy
@@ -99,6 +108,7 @@ module dtf_finish (
   reg [15:0] sec_b;
   reg [15:0] ux_a;
   reg [15:0] uy_a;
+  reg [15:0] uy_a_copy;
   reg [15:0] ux_b;
   reg [15:0] uy_b;
   reg [19:0] tanl_product;
@@ -133,13 +143,13 @@ module dtf_finish (
     if (start_valid) begin
       vertex_x <= start_vertex_x;
       vertex_y <= start_vertex_y;
-      curv_a <= start_pos_track[47:32];
-      curv_b <= start_neg_track[47:32];
-      phi_a <= start_pos_track[31:16];
-      phi_b <= start_neg_track[31:16];
-      tanl_a <= start_pos_track[15:0];
-      tanl_b <= start_neg_track[15:0];
-      pair_index_0 <= start_pair_index;
+      curv_a <= start_curv_a;
+      curv_b <= start_curv_b;
+      phi_a <= start_phi_a;
+      phi_b <= start_phi_b;
+      tanl_a <= start_tanl_a;
+      tanl_b <= start_tanl_b;
+      pair_index_0 <= {start_pos_index, start_neg_index};
     end
   end
 
@@ -154,7 +164,7 @@ module dtf_finish (
     if (unit0_load) begin
       case (1'b1)
         start_valid: begin
-          unit0_a <= {start_pos_track[47], start_pos_track[47:32]};
+          unit0_a <= {start_curv_a[15], start_curv_a};
           unit0_b <= start_arc_length_a;
         end
         finish_valid[0]: begin
@@ -177,7 +187,7 @@ module dtf_finish (
     if (unit1_load) begin
       case (1'b1)
         start_valid: begin
-          unit1_a <= {start_neg_track[47], start_neg_track[47:32]};
+          unit1_a <= {start_curv_b[15], start_curv_b};
           unit1_b <= start_arc_length_b;
         end
         finish_valid[1]: begin
@@ -189,7 +199,7 @@ module dtf_finish (
           unit1_b <= uy_a;
         end
         default: begin
-          unit1_a <= {uy_a[15], uy_a};
+          unit1_a <= {uy_a_copy[15], uy_a_copy};
           unit1_b <= uy_b;
         end
       endcase
@@ -341,16 +351,22 @@ module dtf_finish (
     end
   end
 
-  // Look up the directions (offsets 3 to 6, F1)
-  wire [9:0] sine_index = ({10{finish_valid[3]}} & {sine_index_a[9:8] + 2'd1, sine_index_a[7:0]})
-                        | ({10{finish_valid[4]}} & sine_index_a)
-                        | ({10{finish_valid[5]}} & {sine_index_b[9:8] + 2'd1, sine_index_b[7:0]})
-                        | ({10{finish_valid[6]}} & sine_index_b);
-  wire [15:0] sine_value;
+  // Look up the directions and the seed's cosine (offsets 3 and 4, F1)
+  // The seed asks in phase e + 2 of its engine and the finish in phases e and
+  // e + 1, so the three requests never meet.
+  wire        table_read_a = finish_valid[3];
+  wire        table_read_b = finish_valid[4];
+  wire [9:0]  table_index = ({10{seed_table_read}} & seed_table_index)
+                          | ({10{table_read_a}} & sine_index_a)
+                          | ({10{table_read_b}} & sine_index_b);
+  wire [15:0] table_sine;
+  wire [15:0] table_cosine;
 
-  dtf_sincos_rom u_direction (
-    .index (sine_index),
-    .value (sine_value)
+  dtf_pair_rom u_direction (
+    .index            (table_index),
+    .sine             (table_sine),
+    .cosine           (table_cosine),
+    .cosine_magnitude (seed_table_cosine)
   );
 
   // Round the tan lambda product and the vertex radius (offset 3, F7 and F10)
@@ -359,23 +375,36 @@ module dtf_finish (
 
   always @(posedge clk) begin
     if (finish_valid[3]) begin
-      ux_a <= sine_value;
       tanl_product <= {unit0_biased_12[31:13], unit0_biased_12[12] & ~unit0_tie_12};
       radius_4 <= (radius_round > 19'd65535) ? 16'hffff : radius_round[15:0];
       pair_index_4 <= pair_index_0;
     end
-    if (finish_valid[4]) begin
-      uy_a <= sine_value;
+  end
+
+  // Take the directions of A and B
+  always @(posedge clk) begin
+    if (table_read_a) begin
+      ux_a <= table_cosine;
+      uy_a <= table_sine;
     end
-    if (finish_valid[5]) begin
-      ux_b <= sine_value;
+    if (table_read_b) begin
+      ux_b <= table_cosine;
+      uy_b <= table_sine;
+    end
+  end
+
+  // Copy uyA for its second product (offset 7, F7)
+  // The next pair can load uy_a on this same edge, and unit 1 still needs
+  // this pair's value at offset 8.
+  always @(posedge clk) begin
+    if (finish_valid[7]) begin
+      uy_a_copy <= uy_a;
     end
   end
 
   // Round the dip term (offsets 6 and 7, F7)
   always @(posedge clk) begin
     if (finish_valid[6]) begin
-      uy_b <= sine_value;
       sec_product <= {unit2_biased_12[30:13], unit2_biased_12[12] & ~unit2_tie_12};
     end
     if (finish_valid[7]) begin
@@ -457,8 +486,11 @@ module dtf_finish (
 
   assign busy = (|finish_valid) | result_valid;
 
-  // Check the pair spacing and the multiplier operands
+  // Check the pair spacing, the shared table and the multiplier operands
   spacing: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(start_valid && (|finish_valid[2:0])));
+  direction_table_single: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+                                           $onehot0({seed_table_read, table_read_a, table_read_b}))
+    else $error("two requests met at the shared pair table");
   unit0_hold: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (|(finish_valid & UNIT0_SLOTS))
     || ($stable(unit0_a) && $stable(unit0_b)));
   unit1_hold: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (|(finish_valid & UNIT1_SLOTS))

@@ -4,14 +4,21 @@ module dtf_iter_ring (
   input             clk,
   input             rst_n,
   input             enter_valid,
-  input      [47:0] enter_pos_track,
-  input      [47:0] enter_neg_track,
-  input      [9:0]  enter_pair_index,
+  input      [6:0]  enter_tag,
   input      [15:0] enter_arc_length,
+  // Ring entry read
+  output     [6:0]  entry_tag,
+  input      [15:0] entry_curv_a,
+  input      [15:0] entry_curv_b,
+  output            entry_read,
+  // Ring azimuth read
+  output     [6:0]  azimuth_tag,
+  input      [15:0] azimuth_phi_a,
+  input      [15:0] azimuth_phi_b,
+  output            azimuth_read,
+  // Exit to the finish
   output            exit_valid,
-  output     [47:0] exit_pos_track,
-  output     [47:0] exit_neg_track,
-  output     [9:0]  exit_pair_index,
+  output     [6:0]  exit_tag,
   output     [15:0] exit_arc_length_a,
   output     [15:0] exit_arc_length_b,
   output     [15:0] exit_vertex_x,
@@ -56,9 +63,7 @@ module dtf_iter_ring (
   // Pair record, carried around the whole ring
   reg [STAGES-1:0] stage_valid;
   reg [1:0]        pass [0:STAGES-1];
-  reg [47:0]       pos_track [0:STAGES-1];
-  reg [47:0]       neg_track [0:STAGES-1];
-  reg [9:0]        pair_index [0:STAGES-1];
+  reg [6:0]        tag [0:STAGES-1];
   reg [15:0]       arc_a [0:STAGES-1];
   reg [15:0]       arc_b [0:STAGES-1];
 
@@ -77,6 +82,8 @@ module dtf_iter_ring (
   reg [15:0] recip [7:9];
 
   // Values of single stages
+  reg [15:0] curv_a;
+  reg [15:0] curv_b;
   reg [31:0] turn_product_a;
   reg [31:0] turn_product_b;
   reg [15:0] turn_a;
@@ -156,26 +163,33 @@ module dtf_iter_ring (
   // Move the pair record along the ring
   always @(posedge clk) begin
     if (enter_valid) begin
-      pos_track[0] <= enter_pos_track;
-      neg_track[0] <= enter_neg_track;
-      pair_index[0] <= enter_pair_index;
+      tag[0] <= enter_tag;
       arc_a[0] <= enter_arc_length;
       arc_b[0] <= enter_arc_length;
     end else if (returning) begin
-      pos_track[0] <= pos_track[STAGES-1];
-      neg_track[0] <= neg_track[STAGES-1];
-      pair_index[0] <= pair_index[STAGES-1];
+      tag[0] <= tag[STAGES-1];
       arc_a[0] <= arc_next_a;
       arc_b[0] <= arc_next_b;
     end
     for (stage = 1; stage < STAGES; stage = stage + 1) begin
       if (stage_valid[stage-1]) begin
-        pos_track[stage] <= pos_track[stage-1];
-        neg_track[stage] <= neg_track[stage-1];
-        pair_index[stage] <= pair_index[stage-1];
+        tag[stage] <= tag[stage-1];
         arc_a[stage] <= arc_a[stage-1];
         arc_b[stage] <= arc_b[stage-1];
       end
+    end
+  end
+
+  // Read the curvatures with the record (stage 0, P1)
+  // The curvatures are registered here so that the turn multipliers start
+  // from registers.
+  assign entry_tag = enter_valid ? enter_tag : tag[STAGES-1];
+  assign entry_read = enter_valid | returning;
+
+  always @(posedge clk) begin
+    if (enter_valid | returning) begin
+      curv_a <= entry_curv_a;
+      curv_b <= entry_curv_b;
     end
   end
 
@@ -218,8 +232,8 @@ module dtf_iter_ring (
   // Turn each track to its arc length (stage 0, P1)
   always @(posedge clk) begin
     if (stage_valid[0]) begin
-      turn_product_a <= $signed(pos_track[0][47:32]) * $signed(arc_a[0]);
-      turn_product_b <= $signed(neg_track[0][47:32]) * $signed(arc_b[0]);
+      turn_product_a <= $signed(curv_a) * $signed(arc_a[0]);
+      turn_product_b <= $signed(curv_b) * $signed(arc_b[0]);
     end
   end
 
@@ -242,11 +256,14 @@ module dtf_iter_ring (
     end
   end
 
-  // Round the direction indices (stage 2, P1 and P2)
-  wire [15:0] phi_biased_a = pos_track[2][31:16] + turn_a + 16'd32;
-  wire [15:0] phi_biased_b = neg_track[2][31:16] + turn_b + 16'd32;
-  wire [15:0] psi_biased_a = pos_track[2][31:16] + half_turn_a + 16'd32;
-  wire [15:0] psi_biased_b = neg_track[2][31:16] + half_turn_b + 16'd32;
+  // Read the azimuths and round the direction indices (stage 2, P1 and P2)
+  assign azimuth_tag = tag[2];
+  assign azimuth_read = stage_valid[2];
+
+  wire [15:0] phi_biased_a = azimuth_phi_a + turn_a + 16'd32;
+  wire [15:0] phi_biased_b = azimuth_phi_b + turn_b + 16'd32;
+  wire [15:0] psi_biased_a = azimuth_phi_a + half_turn_a + 16'd32;
+  wire [15:0] psi_biased_b = azimuth_phi_b + half_turn_b + 16'd32;
 
   always @(posedge clk) begin
     if (stage_valid[2]) begin
@@ -267,44 +284,32 @@ module dtf_iter_ring (
   wire [15:0] hx_value_b;
   wire [15:0] hy_value_b;
 
-  dtf_sincos_rom u_ux_a (
-    .index ({phi_index_a[9:8] + 2'd1, phi_index_a[7:0]}),
-    .value (ux_value_a)
+  dtf_pair_rom u_direction_a (
+    .index            (phi_index_a),
+    .sine             (uy_value_a),
+    .cosine           (ux_value_a),
+    .cosine_magnitude ()
   );
 
-  dtf_sincos_rom u_uy_a (
-    .index (phi_index_a),
-    .value (uy_value_a)
+  dtf_pair_rom u_chord_a (
+    .index            (psi_index_a),
+    .sine             (hy_value_a),
+    .cosine           (hx_value_a),
+    .cosine_magnitude ()
   );
 
-  dtf_sincos_rom u_hx_a (
-    .index ({psi_index_a[9:8] + 2'd1, psi_index_a[7:0]}),
-    .value (hx_value_a)
+  dtf_pair_rom u_direction_b (
+    .index            (phi_index_b),
+    .sine             (uy_value_b),
+    .cosine           (ux_value_b),
+    .cosine_magnitude ()
   );
 
-  dtf_sincos_rom u_hy_a (
-    .index (psi_index_a),
-    .value (hy_value_a)
-  );
-
-  dtf_sincos_rom u_ux_b (
-    .index ({phi_index_b[9:8] + 2'd1, phi_index_b[7:0]}),
-    .value (ux_value_b)
-  );
-
-  dtf_sincos_rom u_uy_b (
-    .index (phi_index_b),
-    .value (uy_value_b)
-  );
-
-  dtf_sincos_rom u_hx_b (
-    .index ({psi_index_b[9:8] + 2'd1, psi_index_b[7:0]}),
-    .value (hx_value_b)
-  );
-
-  dtf_sincos_rom u_hy_b (
-    .index (psi_index_b),
-    .value (hy_value_b)
+  dtf_pair_rom u_chord_b (
+    .index            (psi_index_b),
+    .sine             (hy_value_b),
+    .cosine           (hx_value_b),
+    .cosine_magnitude ()
   );
 
   always @(posedge clk) begin
@@ -507,9 +512,7 @@ module dtf_iter_ring (
 
   // Exit after the last pass
   assign exit_valid = leaving;
-  assign exit_pos_track = pos_track[STAGES-1];
-  assign exit_neg_track = neg_track[STAGES-1];
-  assign exit_pair_index = pair_index[STAGES-1];
+  assign exit_tag = tag[STAGES-1];
   assign exit_arc_length_a = arc_next_a;
   assign exit_arc_length_b = arc_next_b;
   assign exit_vertex_x = vertex_x[STAGES-1];
@@ -546,7 +549,7 @@ module dtf_iter_ring (
   // Check the ring slot and the multiplier operands
   slot_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(enter_valid && returning));
   turn_hold: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) stage_valid[0]
-    || ($stable(pos_track[0][47:32]) && $stable(neg_track[0][47:32]) && $stable(arc_a[0]) && $stable(arc_b[0])));
+    || ($stable(curv_a) && $stable(curv_b) && $stable(arc_a[0]) && $stable(arc_b[0])));
   point_hold: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) stage_valid[4]
     || ($stable(arc_a[4]) && $stable(arc_b[4]) && $stable(hx_a) && $stable(hy_a) && $stable(hx_b) && $stable(hy_b)
         && $stable(ux_a[4]) && $stable(uy_a[4]) && $stable(ux_b[4]) && $stable(uy_b[4])));

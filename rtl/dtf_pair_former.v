@@ -1,6 +1,8 @@
 // Pair former and pair FIFO
 
-module dtf_pair_former (
+module dtf_pair_former #(
+  parameter N_ENGINES = 1
+) (
   input  wire        clk,
   input  wire        rst_n,
   // Distribution word
@@ -19,10 +21,25 @@ module dtf_pair_former (
   input  wire        issue,
   output wire        fifo_valid,
   output wire        fifo_valid_next,
-  output wire [63:0] head_pos_track,
-  output wire [4:0]  head_pos_index,
-  output wire [63:0] head_neg_track,
-  output wire [4:0]  head_neg_index,
+  output wire [6:0]  head_tag,
+  // Track reads, one set per engine
+  input  wire [7*N_ENGINES-1:0]  seed_tag,
+  output wire [16*N_ENGINES-1:0] seed_phi_a,
+  output wire [16*N_ENGINES-1:0] seed_phi_b,
+  input  wire [7*N_ENGINES-1:0]  entry_tag,
+  output wire [16*N_ENGINES-1:0] entry_curv_a,
+  output wire [16*N_ENGINES-1:0] entry_curv_b,
+  input  wire [7*N_ENGINES-1:0]  azimuth_tag,
+  output wire [16*N_ENGINES-1:0] azimuth_phi_a,
+  output wire [16*N_ENGINES-1:0] azimuth_phi_b,
+  input  wire [7*N_ENGINES-1:0]  exit_tag,
+  output wire [16*N_ENGINES-1:0] exit_curv_a,
+  output wire [16*N_ENGINES-1:0] exit_phi_a,
+  output wire [16*N_ENGINES-1:0] exit_tanl_a,
+  output wire [16*N_ENGINES-1:0] exit_curv_b,
+  output wire [16*N_ENGINES-1:0] exit_phi_b,
+  output wire [16*N_ENGINES-1:0] exit_tanl_b,
+  output wire [5*N_ENGINES-1:0]  exit_pos_index,
   // Status
   output wire        active
 );
@@ -74,13 +91,20 @@ module dtf_pair_former (
     end
   endfunction
 
+  // Track store of 8 x N_ENGINES entries, addressed by neg_index mod 8E. At three
+  // engines the address is neg_index itself, and addresses 24 to 31 never occur.
+  localparam integer STORE_ENTRIES = 8 * N_ENGINES;
+  localparam integer ADDRESS_BITS = (N_ENGINES == 1) ? 3 : ((N_ENGINES == 2) ? 4 : 5);
+  localparam integer STORE_SPAN = 1 << ADDRESS_BITS;
+
   reg  [63:0]  neg_track;
   reg  [4:0]   neg_index;
   reg          neg_valid;
   wire         neg_pass;
   wire signed [13:0] neg_z0;
-  wire [191:0] held_track;
-  wire [14:0]  held_index;
+  wire [255:0] held_span;
+  wire [19:0]  held_index_span;
+  wire [48*STORE_SPAN-1:0] store_span;
   wire [2:0]   pair_pass;
   reg  [2:0]   pair_mask;
   wire [2:0]   push_slot;
@@ -90,9 +114,8 @@ module dtf_pair_former (
   wire         push_taken;
   wire [2:0]   fifo_count_next;
   wire [2:0]   write_position;
-  wire [71:0]  push_entry;
-  wire [359:0] fifo_entry;
-  wire [2:0]   head_slot;
+  wire [6:0]   push_tag;
+  wire [34:0]  fifo_entry;
 
   // Take the negative track
   always @(posedge clk) begin
@@ -112,6 +135,27 @@ module dtf_pair_former (
 
   assign neg_pass = track_passes(neg_track, curv_max, z0_max, qual_min);
   assign neg_z0 = {{2{neg_track[15]}}, neg_track[15:4]};
+
+  // Store curv, phi and tanl of the negative track
+  genvar address;
+  generate
+    for (address = 0; address < STORE_ENTRIES; address = address + 1) begin : g_store
+      localparam [ADDRESS_BITS-1:0] ADDRESS = address;
+      reg [47:0] track;
+
+      always @(posedge clk) begin
+        if (neg_load && (word_index[ADDRESS_BITS-1:0] == ADDRESS)) begin
+          track <= word_data[63:16];
+        end
+      end
+
+      assign store_span[48 * address +: 48] = track;
+    end
+
+    if (STORE_SPAN > STORE_ENTRIES) begin : g_store_unused
+      assign store_span[48*STORE_SPAN-1:48*STORE_ENTRIES] = {48*(STORE_SPAN-STORE_ENTRIES){1'b0}};
+    end
+  endgenerate
 
   // Held positive tracks and their pair cuts
   genvar slot;
@@ -134,8 +178,8 @@ module dtf_pair_former (
         end
       end
 
-      assign held_track[64 * slot +: 64] = track;
-      assign held_index[5 * slot +: 5] = index;
+      assign held_span[64 * slot +: 64] = track;
+      assign held_index_span[5 * slot +: 5] = index;
 
       // Apply the track and pair cuts
       assign held_pass = track_passes(track, curv_max, z0_max, qual_min);
@@ -147,9 +191,13 @@ module dtf_pair_former (
     end
   endgenerate
 
-  // Queue the passing pairs in held order, one a cycle
+  assign held_span[255:192] = 64'd0;
+  assign held_index_span[19:15] = 5'd0;
+
+  // Queue the tags of passing pairs in held order, one a cycle
   assign push = pair_mask != 3'd0;
   assign push_slot = pair_mask & ~(pair_mask - 3'd1);
+  assign push_tag = {push_slot[2], push_slot[1], neg_index};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -166,7 +214,6 @@ module dtf_pair_former (
   assign push_taken = push && (!fifo_full || issue);
   assign fifo_count_next = fifo_count + {2'd0, push_taken} - {2'd0, issue};
   assign write_position = issue ? (fifo_count - 3'd1) : fifo_count;
-  assign push_entry = {push_slot, neg_index, neg_track};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -180,37 +227,69 @@ module dtf_pair_former (
   generate
     for (position = 0; position < 4; position = position + 1) begin : g_fifo
       localparam [2:0] POSITION = position;
-      reg [71:0] entry;
+      reg [6:0] entry;
 
       // Write or shift the entry
       always @(posedge clk) begin
         if (push_taken && (write_position == POSITION)) begin
-          entry <= push_entry;
+          entry <= push_tag;
         end else if (issue) begin
-          entry <= fifo_entry[72 * (position + 1) +: 72];
+          entry <= fifo_entry[7 * (position + 1) +: 7];
         end
       end
 
-      assign fifo_entry[72 * position +: 72] = entry;
+      assign fifo_entry[7 * position +: 7] = entry;
     end
   endgenerate
 
-  assign fifo_entry[359:288] = 72'd0;
+  assign fifo_entry[34:28] = 7'd0;
 
-  // Present the head pair
-  assign head_slot = fifo_entry[71:69];
-  assign head_neg_index = fifo_entry[68:64];
-  assign head_neg_track = fifo_entry[63:0];
-  assign head_pos_track = ({64{head_slot[0]}} & held_track[63:0])
-                        | ({64{head_slot[1]}} & held_track[127:64])
-                        | ({64{head_slot[2]}} & held_track[191:128]);
-  assign head_pos_index = ({5{head_slot[0]}} & held_index[4:0])
-                        | ({5{head_slot[1]}} & held_index[9:5])
-                        | ({5{head_slot[2]}} & held_index[14:10]);
-
+  assign head_tag = fifo_entry[6:0];
   assign fifo_valid = fifo_count != 3'd0;
   assign fifo_valid_next = fifo_count_next != 3'd0;
   assign active = neg_valid || push || fifo_valid;
+
+  // Read the tracks of each engine's tags
+  // The reads are combinational and need no clock, so an engine still reads
+  // its pairs while this unit's gate is closed.
+  genvar engine;
+  generate
+    for (engine = 0; engine < N_ENGINES; engine = engine + 1) begin : g_read
+      wire [6:0]  tag_seed = seed_tag[7 * engine +: 7];
+      wire [6:0]  tag_entry = entry_tag[7 * engine +: 7];
+      wire [6:0]  tag_azimuth = azimuth_tag[7 * engine +: 7];
+      wire [6:0]  tag_exit = exit_tag[7 * engine +: 7];
+      wire [63:0] held_seed = held_span[64 * tag_seed[6:5] +: 64];
+      wire [63:0] held_entry = held_span[64 * tag_entry[6:5] +: 64];
+      wire [63:0] held_azimuth = held_span[64 * tag_azimuth[6:5] +: 64];
+      wire [63:0] held_exit = held_span[64 * tag_exit[6:5] +: 64];
+      wire [47:0] stored_seed = store_span[48 * tag_seed[ADDRESS_BITS-1:0] +: 48];
+      wire [47:0] stored_entry = store_span[48 * tag_entry[ADDRESS_BITS-1:0] +: 48];
+      wire [47:0] stored_azimuth = store_span[48 * tag_azimuth[ADDRESS_BITS-1:0] +: 48];
+      wire [47:0] stored_exit = store_span[48 * tag_exit[ADDRESS_BITS-1:0] +: 48];
+
+      // Seed read
+      assign seed_phi_a[16 * engine +: 16] = held_seed[47:32];
+      assign seed_phi_b[16 * engine +: 16] = stored_seed[31:16];
+
+      // Ring entry read
+      assign entry_curv_a[16 * engine +: 16] = held_entry[63:48];
+      assign entry_curv_b[16 * engine +: 16] = stored_entry[47:32];
+
+      // Ring azimuth read
+      assign azimuth_phi_a[16 * engine +: 16] = held_azimuth[47:32];
+      assign azimuth_phi_b[16 * engine +: 16] = stored_azimuth[31:16];
+
+      // Exit read
+      assign exit_curv_a[16 * engine +: 16] = held_exit[63:48];
+      assign exit_phi_a[16 * engine +: 16] = held_exit[47:32];
+      assign exit_tanl_a[16 * engine +: 16] = held_exit[31:16];
+      assign exit_curv_b[16 * engine +: 16] = stored_exit[47:32];
+      assign exit_phi_b[16 * engine +: 16] = stored_exit[31:16];
+      assign exit_tanl_b[16 * engine +: 16] = stored_exit[15:0];
+      assign exit_pos_index[5 * engine +: 5] = held_index_span[5 * tag_exit[6:5] +: 5];
+    end
+  endgenerate
 
   // Check the FIFO and the negative spacing
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(push && fifo_full && !issue))

@@ -4,15 +4,19 @@ module dtf_seed (
   input             clk,
   input             rst_n,
   input             pair_valid,
-  input      [63:0] track_pos,
-  input      [63:0] track_neg,
-  input      [4:0]  pos_index,
-  input      [4:0]  neg_index,
+  input      [6:0]  pair_tag,
   input      [14:0] r_ref,
+  // Seed read
+  output     [6:0]  seed_tag,
+  input      [15:0] seed_phi_a,
+  input      [15:0] seed_phi_b,
+  output            seed_read,
+  // Shared pair table
+  output            table_read,
+  output     [9:0]  table_index,
+  input      [15:0] table_cosine,
+  // Ring entry
   output            enter_valid,
-  output     [47:0] enter_pos_track,
-  output     [47:0] enter_neg_track,
-  output     [9:0]  enter_pair_index,
   output     [15:0] enter_arc_length,
   output            busy
 );
@@ -43,9 +47,7 @@ module dtf_seed (
   // dropped bits were exactly one half.
 
   reg  [3:0]  seed_valid;
-  reg  [47:0] pos_track;
-  reg  [47:0] neg_track;
-  reg  [9:0]  pair_index;
+  reg  [6:0]  tag;
   reg  [14:0] radius;
   reg  [15:0] half_angle;
   reg  [15:0] cosine;
@@ -60,20 +62,21 @@ module dtf_seed (
     end
   end
 
-  // Capture the pair
-  // These registers hold the pair until it enters the ring four cycles
-  // later, on the first edge that can capture the next pair.
+  // Capture the tag
+  // The tag is held until the pair enters the ring four cycles later, on the
+  // first edge that can capture the next pair.
   always @(posedge clk) begin
     if (pair_valid) begin
-      pos_track <= track_pos[63:16];
-      neg_track <= track_neg[63:16];
-      pair_index <= {pos_index, neg_index};
+      tag <= pair_tag;
       radius <= r_ref;
     end
   end
 
+  assign seed_tag = tag;
+  assign seed_read = seed_valid[0];
+
   // Halve the opening angle
-  wire signed [15:0] phi_difference = neg_track[31:16] - pos_track[31:16];
+  wire signed [15:0] phi_difference = seed_phi_b - seed_phi_a;
   wire signed [16:0] difference_biased = {phi_difference[15], phi_difference} + 17'sd1;
   wire               difference_tie = ~difference_biased[0];
   wire        [15:0] half_angle_next = {difference_biased[16:2], difference_biased[1] & ~difference_tie};
@@ -84,21 +87,18 @@ module dtf_seed (
     end
   end
 
-  // Look up the cosine of the half angle
+  // Look up the cosine of the half angle in the finish's pair table
+  // The half angle lies within a quarter turn of zero, so the cosine is never
+  // negative and the table returns it without the negation.
   wire [15:0] angle_biased = half_angle + 16'd32;
   wire        angle_tie = (angle_biased[5:0] == 6'd0);
-  wire [9:0]  sine_index = {angle_biased[15:7], angle_biased[6] & ~angle_tie};
-  wire [9:0]  cosine_index = {sine_index[9:8] + 2'd1, sine_index[7:0]};
-  wire [15:0] cosine_value;
 
-  dtf_sincos_rom u_cosine (
-    .index (cosine_index),
-    .value (cosine_value)
-  );
+  assign table_read = seed_valid[1];
+  assign table_index = {angle_biased[15:7], angle_biased[6] & ~angle_tie};
 
   always @(posedge clk) begin
     if (seed_valid[1]) begin
-      cosine <= cosine_value;
+      cosine <= table_cosine;
     end
   end
 
@@ -119,9 +119,6 @@ module dtf_seed (
   wire        [15:0] arc_length = radius_high ? 16'h7fff : (radius_low ? 16'h8000 : radius_round[15:0]);
 
   assign enter_valid = seed_valid[3];
-  assign enter_pos_track = pos_track;
-  assign enter_neg_track = neg_track;
-  assign enter_pair_index = pair_index;
   assign enter_arc_length = arc_length;
   assign busy = |seed_valid;
 

@@ -79,10 +79,28 @@ module dtf_tile #(
   wire                   pair_active;
   wire                   fifo_valid;
   wire                   fifo_valid_next;
-  wire [63:0]            head_pos_track;
-  wire [4:0]             head_pos_index;
-  wire [63:0]            head_neg_track;
-  wire [4:0]             head_neg_index;
+  wire [6:0]             head_tag;
+  wire [7*N_ENGINES-1:0] seed_tag;
+  wire [16*N_ENGINES-1:0] seed_phi_a;
+  wire [16*N_ENGINES-1:0] seed_phi_b;
+  wire [N_ENGINES-1:0]   seed_read;
+  wire [7*N_ENGINES-1:0] entry_tag;
+  wire [16*N_ENGINES-1:0] entry_curv_a;
+  wire [16*N_ENGINES-1:0] entry_curv_b;
+  wire [N_ENGINES-1:0]   entry_read;
+  wire [7*N_ENGINES-1:0] azimuth_tag;
+  wire [16*N_ENGINES-1:0] azimuth_phi_a;
+  wire [16*N_ENGINES-1:0] azimuth_phi_b;
+  wire [N_ENGINES-1:0]   azimuth_read;
+  wire [7*N_ENGINES-1:0] exit_tag;
+  wire [16*N_ENGINES-1:0] exit_curv_a;
+  wire [16*N_ENGINES-1:0] exit_phi_a;
+  wire [16*N_ENGINES-1:0] exit_tanl_a;
+  wire [16*N_ENGINES-1:0] exit_curv_b;
+  wire [16*N_ENGINES-1:0] exit_phi_b;
+  wire [16*N_ENGINES-1:0] exit_tanl_b;
+  wire [5*N_ENGINES-1:0] exit_pos_index;
+  wire [N_ENGINES-1:0]   exit_read;
   wire [N_ENGINES-1:0]   engine_busy;
   wire [N_ENGINES-1:0]   result_valid;
   wire [64*N_ENGINES-1:0] result;
@@ -208,7 +226,9 @@ module dtf_tile #(
     .gated_clk(clk_pair)
   );
 
-  dtf_pair_former u_pair (
+  dtf_pair_former #(
+    .N_ENGINES(N_ENGINES)
+  ) u_pair (
     .clk(clk_pair),
     .rst_n(rst_local_n),
     .pos_load(pos_load),
@@ -224,12 +244,40 @@ module dtf_tile #(
     .issue(|issue),
     .fifo_valid(fifo_valid),
     .fifo_valid_next(fifo_valid_next),
-    .head_pos_track(head_pos_track),
-    .head_pos_index(head_pos_index),
-    .head_neg_track(head_neg_track),
-    .head_neg_index(head_neg_index),
+    .head_tag(head_tag),
+    .seed_tag(seed_tag),
+    .seed_phi_a(seed_phi_a),
+    .seed_phi_b(seed_phi_b),
+    .entry_tag(entry_tag),
+    .entry_curv_a(entry_curv_a),
+    .entry_curv_b(entry_curv_b),
+    .azimuth_tag(azimuth_tag),
+    .azimuth_phi_a(azimuth_phi_a),
+    .azimuth_phi_b(azimuth_phi_b),
+    .exit_tag(exit_tag),
+    .exit_curv_a(exit_curv_a),
+    .exit_phi_a(exit_phi_a),
+    .exit_tanl_a(exit_tanl_a),
+    .exit_curv_b(exit_curv_b),
+    .exit_phi_b(exit_phi_b),
+    .exit_tanl_b(exit_tanl_b),
+    .exit_pos_index(exit_pos_index),
     .active(pair_active)
   );
+
+  // Keep the neg_index of each store entry's last write
+  // The copies sit on the ungated clock, so that the check also covers the
+  // reads that come while the pair former's gate is closed. Only the check
+  // reads them, and synthesis drops them.
+  localparam integer STORE_ADDRESS_BITS = (N_ENGINES == 1) ? 3 : ((N_ENGINES == 2) ? 4 : 5);
+
+  reg [4:0] store_index [0:(1<<STORE_ADDRESS_BITS)-1];
+
+  always @(posedge clk_trig) begin
+    if (neg_load) begin
+      store_index[dist_index_q[STORE_ADDRESS_BITS-1:0]] <= dist_index_q;
+    end
+  end
 
   // Refit engines
   genvar engine;
@@ -248,11 +296,29 @@ module dtf_tile #(
         .clk(clk_engine),
         .rst_n(rst_local_n),
         .pair_valid(issue[engine]),
-        .track_pos(head_pos_track),
-        .track_neg(head_neg_track),
-        .pos_index(head_pos_index),
-        .neg_index(head_neg_index),
+        .pair_tag(head_tag),
         .r_ref(r_ref),
+        .seed_tag(seed_tag[7 * engine +: 7]),
+        .seed_phi_a(seed_phi_a[16 * engine +: 16]),
+        .seed_phi_b(seed_phi_b[16 * engine +: 16]),
+        .seed_read(seed_read[engine]),
+        .entry_tag(entry_tag[7 * engine +: 7]),
+        .entry_curv_a(entry_curv_a[16 * engine +: 16]),
+        .entry_curv_b(entry_curv_b[16 * engine +: 16]),
+        .entry_read(entry_read[engine]),
+        .azimuth_tag(azimuth_tag[7 * engine +: 7]),
+        .azimuth_phi_a(azimuth_phi_a[16 * engine +: 16]),
+        .azimuth_phi_b(azimuth_phi_b[16 * engine +: 16]),
+        .azimuth_read(azimuth_read[engine]),
+        .exit_tag(exit_tag[7 * engine +: 7]),
+        .exit_curv_a(exit_curv_a[16 * engine +: 16]),
+        .exit_phi_a(exit_phi_a[16 * engine +: 16]),
+        .exit_tanl_a(exit_tanl_a[16 * engine +: 16]),
+        .exit_curv_b(exit_curv_b[16 * engine +: 16]),
+        .exit_phi_b(exit_phi_b[16 * engine +: 16]),
+        .exit_tanl_b(exit_tanl_b[16 * engine +: 16]),
+        .exit_pos_index(exit_pos_index[5 * engine +: 5]),
+        .exit_read(exit_read[engine]),
         .result_valid(result_valid[engine]),
         .result(result[64 * engine +: 64]),
         .busy(engine_busy[engine])
@@ -262,6 +328,21 @@ module dtf_tile #(
       engine_gate_open: assert property (@(posedge clk_trig) disable iff (!rst_local_n || !checks_armed)
                                          !((issue[engine] || engine_busy[engine] || result_valid[engine]) && !engine_enable[engine]))
         else $error("engine %0d has work behind a closed gate", engine);
+
+      // Check that every read finds the negative track that its tag names
+      wire seed_mismatch = seed_read[engine]
+                        && (store_index[seed_tag[7 * engine +: STORE_ADDRESS_BITS]] != seed_tag[7 * engine +: 5]);
+      wire entry_mismatch = entry_read[engine]
+                         && (store_index[entry_tag[7 * engine +: STORE_ADDRESS_BITS]] != entry_tag[7 * engine +: 5]);
+      wire azimuth_mismatch = azimuth_read[engine]
+                           && (store_index[azimuth_tag[7 * engine +: STORE_ADDRESS_BITS]] != azimuth_tag[7 * engine +: 5]);
+      wire exit_mismatch = exit_read[engine]
+                        && (store_index[exit_tag[7 * engine +: STORE_ADDRESS_BITS]] != exit_tag[7 * engine +: 5]);
+
+      store_entry_match: assert property (@(posedge clk_trig) disable iff (!rst_local_n || !checks_armed)
+                                          !(seed_mismatch || entry_mismatch || azimuth_mismatch || exit_mismatch))
+        else $error("engine %0d read a store entry that a later negative track had overwritten (seed %0d, entry %0d, azimuth %0d, exit %0d)",
+                    engine, seed_mismatch, entry_mismatch, azimuth_mismatch, exit_mismatch);
     end
   endgenerate
 
@@ -321,6 +402,11 @@ module dtf_tile #(
   keeper_emptied_first: assert property (@(posedge clk_trig) disable iff (!rst_local_n || !checks_armed)
                                          !(window_valid && (pops_owed != 4'd0)))
     else $error("a result reached the keeper before the merge had emptied it");
+
+  // Check that positive tracks load only while no pair is in flight
+  positive_load_idle: assert property (@(posedge clk_trig) disable iff (!rst_local_n || !checks_armed)
+                                       !(pos_load && (pair_active || (|issue) || (|engine_busy))))
+    else $error("a positive track was loaded while a pair was in flight");
 
   // Check that gated units never hold work behind a closed gate
   pair_gate_open: assert property (@(posedge clk_trig) disable iff (!rst_local_n || !checks_armed)

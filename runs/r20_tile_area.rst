@@ -400,3 +400,52 @@ without wires. The track store, the paired tables and the sequential seed
 multiplier were estimated from unit trials, not written as RTL. Their
 hold-buffer savings assume the routed ratio of r18. The reference model and the
 testbench were not run, because the RTL did not change.
+
+First synthesis of the 1.1 RTL
+------------------------------
+
+The track store (A) and the pair tables (B) were then specified, reviewed
+(design review, release 1.1 rows) and written as RTL. The sequential seed
+product was not taken. The tile synthesized with the flow's own settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, 1.0 to 1.1
+     - Flip-flops, 1.0 to 1.1
+     - Area (um2), 1.0 to 1.1
+   * - Iteration ring
+     - 31,619 to 28,157
+     - 4,701 to 3,050
+     - 4,283.3 to 3,720.8
+   * - Finish
+     - 9,629 to 9,570
+     - 1,092 to 1,108
+     - 1,300.4 to 1,297.6
+   * - Seed
+     - 1,488 to 1,323
+     - 189 to 90
+     - 202.5 to 173.5
+   * - Sine tables (10) to pair tables (5)
+     - 5,841 to 5,076
+     - 0
+     - 605.1 to 497.6
+   * - Reciprocal and secant tables
+     - 1,121 to 1,102
+     - 0
+     -
+   * - Pair former
+     - 2,587 to 3,553
+     - 571 to 663
+     - 372.6 to 471.5
+   * - Tile
+     - 56,781 to 53,284
+     - 7,539 to 5,897
+     - 7,501.7 to 6,897.5
+
+The tile is 6.2% smaller, about 380 cells above the specification's estimate of
+52,900 for A and B, because each pair table synthesizes to about 1,020 cells
+against the 970 of the trial table, which folded its index first. It is still
+2.5% over the 52,000 of the specification's size limit. 93.2% of the
+flip-flops stay behind clock gates.

@@ -120,16 +120,20 @@ class Cases:
                     z0 = None
             neg_words.append(self.track(False, cfg, edges and z0 is None, z0))
 
-        # Refit the pairs that pass the cuts, in the tile's order
+        # Refit the pairs that pass the cuts, in the tile's order, and note each negative's pair mask
         refitted = []
+        masks = []
         for n, neg in enumerate(neg_words):
-            for p, pos in held:
+            mask = 0
+            for position, (p, pos) in enumerate(held):
                 a = model.unpack_track(pos)
                 b = model.unpack_track(neg)
                 if not (model.track_cuts(a, cfg) and model.track_cuts(b, cfg) and model.pair_cut(a, b, cfg)):
                     continue
+                mask |= 1 << position
                 k, mass, radius, _ = model.refit_pair(pos, neg, cfg)
                 refitted.append((p, n, pos, neg, k, mass, radius))
+            masks.append(mask)
 
         # Narrow the window around the results
         if window and refitted:
@@ -147,21 +151,28 @@ class Cases:
             if model.window(mass, radius, cfg):
                 results.append(model.result_word(k, p, n, mass, radius))
         kept = sorted(results, key=model.sort_key, reverse=True)[:8]
-        return {"cfg": cfg, "pos": pos_words, "neg": neg_words, "held": len(held),
+        return {"cfg": cfg, "pos": pos_words, "neg": neg_words, "held": len(held), "masks": masks,
                 "pairs": len(refitted), "kept": kept, "tile": tile}
 
     # Phases
 
-    def head_words(self, event):
-        # Configuration and positive words, with the odd idle cycle between them
+    def head_words(self, event, exact=False):
+        # Configuration and positive words, with the odd idle cycle between them unless exact
         word0, word1 = model.pack_config(event["cfg"])
         words = [self.word(0, 0, word0), self.word(0, 1, word1)]
         for p, data in enumerate(event["pos"]):
             sel = p // 3 == event["tile"]
             words.append(self.word(1, p, data, sel=sel, wakes=sel))
-            if self.random.random() < 0.2:
+            if not exact and self.random.random() < 0.2:
                 words.append(None)
         return words
+
+    def head(self, event, exact=False):
+        for word in self.head_words(event, exact):
+            if word is None:
+                self.line()
+            else:
+                self.line(word[0], word[1], 0, word[2])
 
     def pop_slots(self, count):
         # Pop pattern: back to back, spaced or random
@@ -193,21 +204,32 @@ class Cases:
         # Let the last answers return before any negative is sent
         self.idle(5)
 
-    def tail(self, event, reset_after=None):
+    def tail(self, event, reset_after=None, intervals=None, positive_after=None):
+        # Negatives 12 / E apart with the odd extra gap, or at the given intervals and
+        # the end word right after the last one. The expect field carries the pair mask.
         gap = 12 // self.engines
         active = event["held"] > 0
         for n, data in enumerate(event["neg"]):
             flags, data, wakes = self.word(2, n, data, wakes=active)
-            self.line(flags, data, 0, wakes)
+            self.line(flags, data, event["masks"][n], wakes)
             if reset_after is not None and n == reset_after:
                 self.reset(16)
                 return False
             if n + 1 < len(event["neg"]):
-                extra = self.random.choice([0, 0, 0, 1, 3]) if self.random.random() < 0.3 else 0
-                for _ in range(gap - 1 + extra):
-                    self.line(wakes=active)
-        for _ in range(self.random.randint(0, gap - 1)):
-            self.line(wakes=active)
+                if intervals is not None:
+                    extra = intervals[n] - gap
+                else:
+                    extra = self.random.choice([0, 0, 0, 1, 3]) if self.random.random() < 0.3 else 0
+                for cycle in range(gap - 1 + extra):
+                    if positive_after == n and cycle == 2:
+                        # A positive word for this tile while its pairs are in the ring
+                        flags, word, wakes = self.word(1, event["held"], event["pos"][0], sel=True, wakes=True)
+                        self.line(flags, word, 0, wakes)
+                    else:
+                        self.line(wakes=active)
+        if intervals is None:
+            for _ in range(self.random.randint(0, gap - 1)):
+                self.line(wakes=active)
         flags, data, wakes = self.word(3, 0, 0, wakes=active)
         self.line(flags, data, 0, wakes)
         self.line(WAIT_DONE, 0, event["pairs"], wakes=active and event["pairs"] > 0)
@@ -215,6 +237,78 @@ class Cases:
         self.events += 1
         self.pair_count += event["pairs"]
         return True
+
+
+def full_load(cases, tile, kind="open"):
+    # Three held positive tracks in the tile and 24 negatives, every pair passing
+    return cases.event(tile, 3 * tile + 3, 24, cases.config(kind), False, False)
+
+
+def aligned_runs(cases):
+    # The full-load pattern with the first negative held back 0 to 3 cycles after
+    # a reset, so that it meets the free four-cycle count at each alignment, and
+    # a second full event back to back behind it
+    for hold in range(4):
+        cases.reset(16)
+        cases.idle(12 + hold)
+        event = full_load(cases, 0)
+        cases.head(event, exact=True)
+        cases.tail(event, intervals=[12 // cases.engines] * 23)
+        event = full_load(cases, 0)
+        cases.merge(cases.head_words(event, exact=True), 8)
+        cases.tail(event, intervals=[12 // cases.engines] * 23)
+        cases.merge([], 8)
+        cases.idle(20)
+
+
+def close_runs(cases):
+    # Two negatives 6 cycles apart at E = 1 fill the FIFO's third and fourth
+    # entries, and the wider gap after them lets it drain before the next
+    for hold in range(4):
+        cases.reset(16)
+        cases.idle(12 + hold)
+        event = full_load(cases, 0)
+        cases.head(event, exact=True)
+        cases.tail(event, intervals=[6, 18] + [12] * 21)
+        cases.merge([], 8)
+        cases.idle(20)
+
+
+def reset_run(cases):
+    # Reset at its minimum length with pairs in the ring, then an event on the
+    # same store entries whose first word comes in the first cycle after it.
+    # The tile registers rst_n at its pins, so its logic leaves the reset one
+    # cycle after the pin, and a word in the pin's first cycle would be lost.
+    event = full_load(cases, 0)
+    cases.head(event, exact=True)
+    cases.tail(event, reset_after=10)
+    cases.idle(1)
+    event = full_load(cases, 0, "cut")
+    cases.head(event, exact=True)
+    cases.tail(event, intervals=[12 // cases.engines] * 23)
+    cases.merge([], 8)
+    cases.idle(20)
+
+
+def build_fault(engines, seed, fault):
+    cases = Cases(engines, random.Random(seed))
+    cases.reset(16)
+    cases.idle(30)
+    if fault == "store":
+        # One held positive track and negatives every 8 cycles, so that negative
+        # 8 overwrites entry 0 while the pair of negative 0 is still in the ring
+        event = cases.event(0, 1, 24, cases.config("open"), False, False)
+        cases.head(event, exact=True)
+        cases.tail(event, intervals=[8] * 23)
+    else:
+        # Two held positive tracks, then a third positive word for the free held
+        # position while the pairs of the first negatives are in the ring
+        event = cases.event(0, 2, 24, cases.config("open"), False, False)
+        cases.head(event, exact=True)
+        cases.tail(event, intervals=[12 // engines] * 23, positive_after=3)
+    cases.merge([], 8)
+    cases.idle(20)
+    return cases
 
 
 def build(engines, seed):
@@ -273,6 +367,11 @@ def build(engines, seed):
     if previous_done:
         cases.merge([], 10)
     cases.idle(20)
+
+    aligned_runs(cases)
+    if engines == 1:
+        close_runs(cases)
+    reset_run(cases)
     return cases
 
 
@@ -281,9 +380,13 @@ def main():
     parser.add_argument("--engines", type=int, default=2, choices=[1, 2, 3])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True, help="output folder")
+    parser.add_argument("--fault", choices=["store", "positive"], help="write a bad input instead of the cases")
     args = parser.parse_args()
 
-    cases = build(args.engines, args.seed)
+    if args.fault:
+        cases = build_fault(args.engines, args.seed, args.fault)
+    else:
+        cases = build(args.engines, args.seed)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "tile_lines.hex"), "w") as out:
         out.write(HEADER)

@@ -2,8 +2,8 @@
 # Tile unit simulation
 #
 # Runs the keeper testbench, then tests/unit/tile_tb.sv with Verilator for
-# each engine count and once with Icarus as a four-state run. ENGINE_FILES may
-# name other engine sources.
+# each engine count, the fault cases at one engine, and once with Icarus as a
+# four-state run. ENGINE_FILES may name other engine sources.
 
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -12,7 +12,7 @@ cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220
 tile_files="$root/rtl/dtf_tile.v $root/rtl/dtf_tile_ctrl.v $root/rtl/dtf_pair_former.v
   $root/rtl/dtf_window.v $root/rtl/dtf_keeper.v $root/rtl/dtf_clock_gate.v"
 engine_files=${ENGINE_FILES:-"$root/rtl/dtf_engine.v $root/rtl/dtf_seed.v $root/rtl/dtf_iter_ring.v
-  $root/rtl/dtf_finish.v $root/rtl/dtf_sincos_rom.v $root/rtl/dtf_recip_rom.v $root/rtl/dtf_sec_rom.v"}
+  $root/rtl/dtf_finish.v $root/rtl/dtf_pair_rom.v $root/rtl/dtf_recip_rom.v $root/rtl/dtf_sec_rom.v"}
 engines=${ENGINES:-"1 2 3"}
 seed=${SEED:-1}
 
@@ -55,7 +55,7 @@ for count in $engines; do
 
   echo "tile_run: Verilator run for N_ENGINES $count"
   "$out/obj/tile_sim" +lines="$out/tile_lines.hex" +pairs="$out/tile_pairs.hex" > "$out/sim.log" 2>&1 || true
-  grep "^tile_tb" "$out/sim.log" | tail -n 4
+  grep -E "^tile_tb: ([0-9]+ cycles|[0-9]+ reads|full load|negatives 6|engine [0-9], shared|ERROR)" "$out/sim.log" | head -n 40
   if [ "$(tail -n 5 "$out/sim.log" | grep -c '^BENCH PASS')" -ne 1 ] || grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$out/sim.log"; then
     echo "tile_run: N_ENGINES $count FAILED, see $out/sim.log"
     failed=1
@@ -63,6 +63,29 @@ for count in $engines; do
     echo "tile_run: N_ENGINES $count passed"
   fi
 done
+
+# Fault cases at N_ENGINES 1, each of which must trip its own check
+if [ -x "$build/e1/obj/tile_sim" ]; then
+  for fault in store:store_entry_match positive:positive_load_idle; do
+    case_name=${fault%%:*}
+    check=${fault#*:}
+    out=$build/fault_$case_name
+    mkdir -p "$out"
+    echo "tile_run: fault case $case_name, $check must fire"
+    python3 "$root/tests/unit/tile_cases.py" --engines 1 --seed "$seed" --fault "$case_name" --out "$out"
+    "$build/e1/obj/tile_sim" +fault +lines="$out/tile_lines.hex" +pairs="$out/tile_pairs.hex" > "$out/sim.log" 2>&1 || true
+    grep -m 1 -E "(%Error|Assertion failed).*$check" "$out/sim.log" || true
+    if grep -q -E "(%Error|Assertion failed).*$check" "$out/sim.log" && ! grep -q '^BENCH PASS' "$out/sim.log"; then
+      echo "tile_run: fault case $case_name failed on $check as it must"
+    else
+      echo "tile_run: fault case $case_name did not trip $check, see $out/sim.log"
+      failed=1
+    fi
+  done
+else
+  echo "tile_run: no N_ENGINES 1 build, so the fault cases did not run"
+  failed=1
+fi
 
 # Four-state run: Icarus skips the concurrent assertions, which Verilator has checked
 count=2
