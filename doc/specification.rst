@@ -1362,17 +1362,45 @@ In release 1.0, with one engine (7,545 um2 of cells in run r6), the core is
 131.7 x 98.8 um. Two rows of four tiles with channels of 4 um, a spine of
 about 12 um and the SRAM column at the west end set the die of release 1.0.
 
-The tile of release 1.1 is about 3,850 cells smaller, so in the core of
-release 1.0 it would start at about 52 to 54% (an estimate scaled from the
-area of run r18), below the 58% that the floorplan is built for. Its core is
-therefore sized again from the synthesized cell area of release 1.1 at 58%
-starting utilization, once the RTL of release 1.1 is frozen. The top's
-outline then follows from the new tile as in release 1.0: eight tiles in two
-rows of four either side of the spine, channels of at most 10 um and the SRAM
-column at the west end. The die, the channels, the bumps over the die and the
-feed points (`Power grid`_) are derived again at that point. Until then, the
-core, die, channel, bump and feed-point figures in this document are those of
-release 1.0.
+Sizes and outlines
+~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.1 synthesizes to 53,284 cells and 5,897 flip-flops
+(6,897.5 um2 at SS), 3,497 cells fewer than release 1.0 and 2.5% over the
+limit of 52,000 cells. The floorplan counts each flip-flop at the size of its
+scan twin, which replaces it there: 7,327 um2 of cells. In the core of release
+1.0 (136.458 x 102.330 um) that starts at 52.5%, below the 58% that the
+floorplan is built for, so both outlines are derived again.
+
+Tile. A core of 7,327 / 0.58 = 12,633 um2 at the tile's aspect ratio of 0.75
+(height over width) is 129.8 x 97.3 um. On the kit's grid (sites of 0.054 um,
+rows of 0.27 um) that is 2,403 sites by 360 rows, 129.762 x 97.200 um
+(12,613 um2, 58.1% starting utilization). With the margin of 1.08 um on every
+side the die is 131.922 x 99.360 um, 13,108 um2, against 14,484 um2 in
+release 1.0 and the ceiling of 14,500 um2.
+
+Top. From west to east the core holds the macro halo (2 um), the SRAM column
+(16.72 um), the halo, the west strip of top logic (24 um), the halo, four
+tiles with three channels of 4 um between them (4 x 131.922 + 3 x 4 =
+539.688 um), the halo and the east strip of top logic (12 um): 600.408 um, 11,119 sites (600.426 um). From south to north it
+holds the halo, a mirrored tile row, the halo, the spine (12.25 um, as in
+release 1.0), the halo, a tile row and the halo: 2 x 99.36 + 4 x 2 + 12.25 =
+218.97 um, 811 rows. With the top's margin of 2.16 um the die is 604.746 x
+223.290 um, 135,034 um2, against 147,494 um2 in release 1.0 and the ceiling
+of 151,800 um2. The SRAM column (111.8 um with its gaps and halos) fits the
+core's height. The bumps and feed points follow from the new die
+(`Power grid`_).
+
+Both outlines are fixed figures in the floorplans, and both are goals on
+``die_area_um2`` in the project's sign-off configurations (13,108 um2 and
+135,034 um2), below the locked ceilings.
+
+RTL freeze of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.1 is frozen at commit 23ef6ee: ``rtl/`` as of that
+commit is what the layout of release 1.1 is built from. A later change to it
+reopens the outline above, the layout and the sign-off.
 
 Power grid
 ----------

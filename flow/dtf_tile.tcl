@@ -50,7 +50,10 @@ set cts_gate_from ICGx1_ASAP7_75t_R
 set cts_gate_to ICGx2_ASAP7_75t_L
 set cts_cluster_size 30
 set cts_cluster_diameter 60
-set cts_setup_margin 0
+# Setup is repaired to 10 ps at the tree and 15 ps in the ECO, a margin that survives a
+# rebuild (release 1.0 ended at +0.7 and +2.5 ps at SS from a 5 ps ECO margin, with
+# 1.6% SLVT cells of the 25% allowed).
+set cts_setup_margin 10
 set cts_hold_margin 15
 
 # Routing
@@ -67,6 +70,6 @@ set scan_chains {{0 clk_trig} {1 clk_trig}}
 # pins over 72 ps at the slow corner are upsized.
 set eco_clock_slew_bar_ps 72
 set eco_clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set eco_setup_margin 5
+set eco_setup_margin 15
 set eco_hold_margin 15
 set eco_max_passes 10

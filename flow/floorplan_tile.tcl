@@ -23,11 +23,12 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-# The outline is fixed: 2,527 sites by 379 rows of core inside a 1.08 um margin,
-# 138.618 x 104.490 um (14,484 um2), the 58% outline of the specification's tile.
-# The cell area is reported against it and the stage stops if it no longer fits.
-set floorplan_core_sites 2527
-set floorplan_core_rows 379
+# The outline is fixed: 2,403 sites by 360 rows of core inside a 1.08 um margin,
+# 131.922 x 99.360 um (13,108 um2), the 58% outline of the release 1.1 tile
+# (specification, Sizes and outlines). The cell area is reported against it and the
+# stage stops if it no longer fits.
+set floorplan_core_sites 2403
+set floorplan_core_rows 360
 set core_width [expr {$floorplan_core_sites * $site_width}]
 set core_height [expr {$floorplan_core_rows * $row_height}]
 if {$cell_area / ($core_width * $core_height) > 0.65} {

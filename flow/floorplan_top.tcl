@@ -50,11 +50,12 @@ foreach inst [$block getInsts] {
 }
 
 # Lay out the die from west to east and from south to north
-# The outline is fixed: 11,615 sites by 849 rows of core inside the margin, 631.53 x
-# 233.55 um (147,494 um2). The spine takes the rows that the two tile rows leave, and the
-# stage stops if the columns or the top's own cells no longer fit.
-set floorplan_core_sites 11615
-set floorplan_core_rows 849
+# The outline is fixed: 11,119 sites by 811 rows of core inside the margin, 604.746 x
+# 223.290 um (135,034 um2), from the release 1.1 tile (specification, Sizes and
+# outlines). The spine takes the rows that the two tile rows leave, and the stage stops
+# if the columns or the top's own cells no longer fit.
+set floorplan_core_sites 11119
+set floorplan_core_rows 811
 set halo $floorplan_halo
 set margin $floorplan_margin
 set core_width [expr {$floorplan_core_sites * $site_width}]

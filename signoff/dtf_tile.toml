@@ -3,6 +3,12 @@ include = "signoff/dtf_tile.limits.toml"
 design = "designs/dtf_tile.json"
 patience = 2
 
+# Release 1.1 outline (specification, Sizes and outlines): 131.922 x 99.360 um, the core at
+# 58% of the 1.1 tile's scan-swapped cells. The locked 14,500 um2 stays the ceiling.
+[[goal]]
+figure = "die_area_um2"
+max = 13108
+
 [files]
 synth = "build/dtf_tile/1_synth.v"
 odb = "build/dtf_tile/6_final.odb"
