@@ -105,7 +105,7 @@ row, which must happen in every engine.
      - 885 three-request runs at E = 1, about 200 in each engine at E = 2 and
        about 60 at E = 3
 
-.. list-table:: Checks of the store and the shared table on their bad inputs
+.. list-table:: Checks of the store, the shared table and ring stage 0 on their bad inputs
    :header-rows: 1
 
    * - Check
@@ -127,6 +127,25 @@ row, which must happen in every engine.
        finish offset 3, as a finish moved by two cycles against the seed
        would
      - fires in the cycle of the meeting
+   * - ``direction_table_single``
+     - ``tests/faults/finish_track_b_offset_5.patch`` on a copy of the RTL:
+       the finish reads track B's direction at offset 5 instead of 4. The
+       engine bench runs the event streams, one pair every four cycles.
+     - fires at offset 5 of the first event's first pair, which meets seed
+       stage 1 of the event's 20th pair, issued 76 cycles later. Run on past
+       the first firing (``+verilator+error+limit+100000``), the bench sees
+       970 meetings and 864 wrong result words of 5,267.
+   * - ``turn_hold``
+     - ``tests/faults/ring_curvature_every_cycle.patch`` on a copy of the RTL:
+       ring stage 0 loads its curvature registers in every cycle. The engine
+       bench runs the event streams.
+     - fires in the cycle after the bench writes held position 0 and store
+       entry 0 for the first event, four cycles before the first pair enters
+       the ring, because the empty stage 16 holds tag 00 and the registers
+       take the curvatures of that entry. Run on past the first firing, it
+       fires 6,713 times, also in the empty cycle after each of the next pairs
+       enters and every four cycles while an event drains, and every result
+       word stays right.
    * - pair table sweep
      - ``tests/faults/pair_table_changed.py``: the expected outputs of a pair
        table with ``CD0[142]`` raised by one
@@ -134,7 +153,12 @@ row, which must happen in every engine.
        cosine magnitude
 
 ``make unit-engine`` and ``make unit-tile`` fail unless each bad input trips
-its own check.
+its own check. The engine bench applies each patch with ``patch -p1`` and no
+fuzz to a copy of the engine's RTL in its build folder, never to ``rtl/``,
+and builds the bench against that copy. It fails when a patch does not apply,
+when the copy does not build, or when the run ends without the check's own
+message. With a patch that changed only a comment in its place, each of the
+two cases failed with ``did not fire``.
 
 Top-level testbench
 -------------------
@@ -399,12 +423,11 @@ No run reaches the points below, and none is excluded.
 Known weaknesses
 ----------------
 
-- The operand check of ring stage 0 (``turn_hold``) has not yet been seen to
-  fail. Its bad input is a ring built to load its curvature registers in every
-  cycle, which is a change to the RTL and not to a bench's input.
-- The bad input of ``direction_table_single`` is a pair issued out of phase,
-  not an engine built to read track B at offset 5. Both make two requests meet
-  at the shared table.
+- The operand check of ring stage 0 (``turn_hold``) is shown to fail in the
+  engine bench on the event streams, not in the tile bench at E = 1 with
+  negatives every 12 cycles that the specification names (Engine checks). Its
+  first firing rests on the tag that stage 16 holds before any pair has passed
+  it, which is not reset. The firings in the empty cycles of each event do not.
 - The tile registers ``rst_n`` at its pins, so its logic leaves a reset one
   cycle after the pin, and a word sent in the pin's first cycle is not taken.
   The tile's unit bench therefore sends the first word after a reset one cycle

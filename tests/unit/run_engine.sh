@@ -2,9 +2,9 @@
 # Engine unit simulation
 #
 # Builds tests/unit/engine_tb.sv with Verilator and runs it against the model
-# vectors, the event streams and the pair table outputs, then runs the two
-# fault cases, which must fail. VECTORS, EVENTS and PAIR_TABLE may name other
-# input files.
+# vectors, the event streams and the pair table outputs, then runs the fault
+# cases, which must fail. VECTORS, EVENTS and PAIR_TABLE may name other input
+# files.
 
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -65,4 +65,54 @@ if [ $status -eq 0 ] || ! grep -q -E "(%Error|Assertion failed).*direction_table
   echo "run_engine: FAIL, direction_table_single did not fire on its bad input, see $build/fault_direction.log"
   exit 1
 fi
+
+# Run the bench on a patched copy of the engine's RTL
+# Patches are applied without fuzz so that a hunk never lands on other logic. A
+# patch that does not apply or a copy that does not build fails the script, as
+# a check that stays silent does.
+rtl_fault() {
+  name=$1
+  check=$2
+  message=$3
+  copy="$build/fault_$name"
+  echo "run_engine: fault case, tests/faults/$name.patch on a copy of the RTL, $check must fire"
+
+  # Copy and patch
+  rm -rf "$copy"
+  mkdir -p "$copy/rtl"
+  copy_sources=""
+  for file in $sources; do
+    cp "$file" "$copy/rtl/"
+    copy_sources="$copy_sources $copy/rtl/$(basename "$file")"
+  done
+  if ! patch -d "$copy" -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch \
+      < "$root/tests/faults/$name.patch" > "$copy/patch.log" 2>&1; then
+    cat "$copy/patch.log"
+    echo "run_engine: FAIL, tests/faults/$name.patch does not apply to the RTL"
+    exit 1
+  fi
+  cat "$copy/patch.log"
+
+  # Build against the copy
+  verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module engine_tb -Mdir "$copy/obj" -o engine_tb \
+    "$root/tests/unit/engine_tb.sv" $copy_sources > "$copy/build.log" 2>&1 || {
+    tail -20 "$copy/build.log"
+    echo "run_engine: FAIL, build of the copy patched with tests/faults/$name.patch"
+    exit 1
+  }
+
+  # Run until the check stops the bench
+  status=0
+  "$copy/obj/engine_tb" +vectors="$vectors" +events="$events" +pair_table="$pair_table" \
+    > "$copy/run.log" 2>&1 || status=$?
+  grep -m 1 "Assertion failed" "$copy/run.log" || true
+  if [ $status -eq 0 ] || ! grep -q -E "Assertion failed in [^ ]*\.$check:$message" "$copy/run.log"; then
+    echo "run_engine: FAIL, $check did not fire on tests/faults/$name.patch, see $copy/run.log"
+    exit 1
+  fi
+}
+
+rtl_fault ring_curvature_every_cycle turn_hold ""
+rtl_fault finish_track_b_offset_5 direction_table_single " two requests met at the shared pair table"
 echo "run_engine: PASS"
