@@ -149,18 +149,29 @@ rebuild to its recorded figures on another machine.
 Release 1.1 recovers area in the refit tile without changing the function.
 Run r20 (`runs/r20_tile_area.rst`) breaks the release 1.0 tile down: the 22
 multipliers that one pair every four cycles needs take 25,626 of its 56,781
-cells, so the specification's 26,000 cannot be reached with one engine. Two
-changes of the engine were specified, reviewed and written as RTL: a track
-store in the pair former, so that the pair FIFO, seed and ring carry a 7-bit
-pair tag instead of both tracks, and pair tables that give sine and cosine of
-one angle from one table, with the seed reading the finish's table. The tile
-then synthesizes to 53,284 cells (56,781 in release 1.0), the locked testbench
-passes at both levels, and the tile's mutants stay at 90% and 70% of control.
-These changes are kept on the branch `area-1.1` (commit 6d29072), off the
-release line, because in release 1.0's tile outline they fill only 52.5% of the
-core against the floorplan check's 58%. Open for 1.1: the tile and top
-outlines, the RTL freeze, layout and sign-off, and the size limit, which
-53,284 cells still exceed by 2.5%.
+cells. Two changes of the engine were specified, reviewed (design review
+R13 to R19) and written as RTL: a track store in the pair former, so that the
+pair FIFO, seed and ring carry a 7-bit pair tag instead of both tracks, and
+pair tables that give sine and cosine of one angle from one table, with the
+seed reading the finish's table. The tile then synthesizes to 53,284 cells and
+5,897 flip-flops (56,781 and 7,539 in release 1.0), the locked testbench passes
+at both levels, and the tile's mutants stay at 90% and 70% of control.
+
+The RTL of release 1.1 is frozen at commit 23ef6ee, and commit 4ace90f sets
+the outlines that the specification derives from it (Sizes and outlines): a
+tile die of 131.922 x 99.360 um (13,108 um2, 58.1% at the floorplan) and a top
+die of 604.746 x 223.290 um (135,034 um2), each a `die_area_um2` goal under
+the locked ceilings. Run r22 lays both levels out from a clean checkout.
+Until it is signed off, release 1.0.1 (commit 40ce03e) remains the signed-off
+design. Rebuild it with `git checkout 40ce03e && make -j 3 signoff`; its
+recorded figures are those of commit 8846a12.
+
+The specification's estimate of 26,000 cells for the tile stays open in
+`signoff/pending`: after three attempts (run r20's mapping trials, the track
+store with pair tags, the pair tables) the tile is 53,284 cells, and at one
+pair every four cycles one engine needs 22 multipliers (about 25,000 cells)
+and five pair tables (about 5,000). It is also 2.5% over the figure of the
+specification's 52,000-cell limit, inside the size check's 78,000.
 
 ## Using it
 
