@@ -1427,10 +1427,12 @@ metal. The sign-off drop analysis takes its sources from a bump array of
 54 x 45 um over the die, with VDD and VSS bumps alternating half a pitch apart
 along each row. Each bump lands on a pad 16 um square whose via stacks reach
 every M7 strap of its net under it, so the feed points are the crossings of
-those M7 straps with the same net's M6 straps under the pad (60 VDD and 55 VSS
-bumps, 8,496 and 7,920 feed points in release 1.0, written by the feed-point
-script from the top's grid). The bumps and feed points follow from the die,
-so they are derived again with the outline of release 1.1 (`Sizes`_). The
+those M7 straps with the same net's M6 straps under the pad, written by the
+feed-point script from the top's grid. The die of release 1.1 (`Sizes and
+outlines`_) holds 55 VDD and 55 VSS bumps with 7,788 and 7,920 feed points,
+against 60 and 55 bumps with 8,496 and 7,920 feed points on the larger die of
+release 1.0. The array starts at the die's south-west corner, so the bumps
+that both dies hold stand at the same places. The
 static drop at the top must stay within 1.5% of the supply, and the tile's own
 drop, from its M5 pins, within the other 1.5% of the 3% that each rail is
 allowed.
