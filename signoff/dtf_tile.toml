@@ -48,6 +48,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Synthesis turns the ring's pass-count array (17 entries of 2 bits) into one 34-bit
+# register, pass[0][0] to pass[0][33], whose bits the RTL comparison does not pair with
+# the RTL's pass[stage][bit]. What they feed rests on the comparison's random runs.
+[[retimed]]
+registers = ["g_engine[0].u_engine.u_ring.pass*"]
+reason = "synthesis flattens the ring's pass-count array into one 34-bit register, so its bits lose the RTL's names"
+
 # The tile is tested where it stands, inside the top's testbench, which holds the SRAMs
 [[macro]]
 name = "fakeram_256x64"
