@@ -2,18 +2,18 @@ name,figure,value
 dtf_tile,bench_cycles_per_event,416
 dtf_tile,bench_full_end_ns,9867
 dtf_tile,bench_full_start_ns,8069.9
-dtf_tile,cell_area_um2,9009.46
-dtf_tile,core_area_um2,13963.7
-dtf_tile,die_area_um2,14484.2
+dtf_tile,cell_area_um2,8125.64
+dtf_tile,core_area_um2,12612.9
+dtf_tile,die_area_um2,13107.8
 dtf_tile,excepted_endpoints,4
 dtf_tile,exceptions,4
-dtf_tile,hold_slack_ns,0.014042
+dtf_tile,hold_slack_ns,0.013535
 dtf_tile,period_ns,1.0395
-dtf_tile,power_mw,21.7514
-dtf_tile,setup_slack_ns,0.002453
-dtf_tile,synth_cells,56781
-dtf_tile,timed_endpoints,31086
-dtf_tile,wire_length_um,237361
+dtf_tile,power_mw,18.7815
+dtf_tile,setup_slack_ns,0.007737
+dtf_tile,synth_cells,53284
+dtf_tile,timed_endpoints,24362
+dtf_tile,wire_length_um,222796
 dtf_top,bench_cycles_per_event,416
 dtf_top,bench_full_end_ns,9867
 dtf_top,bench_full_start_ns,8069.9
