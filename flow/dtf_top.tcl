@@ -113,7 +113,7 @@ set scan_chains {{16 clk_trig} {17 clk_cfg}}
 # the output FIFO.
 set eco_clock_slew_bar_ps 72
 set eco_clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set eco_setup_margin 5
+set eco_setup_margin 15
 set eco_hold_margin 10
 set eco_max_passes 10
 # Far loads: the keeper's select nets, 54 mux inputs over 70 um on one BUFx24, kept
