@@ -285,6 +285,39 @@ something.
      - 0
      - 14,387 placed cells of the top's own
      - 147,494 um2 die
+   * - r22
+     - tile, release 1.1 outline, clean checkout (8 threads)
+     - 23ef6ee (flow of commit 4ace90f)
+     - routed, ECO, fill, GDS, views; whole sign-off
+     - +7.7 at sign-off (-7.2 placed, +8.5 after the tree, -27.7 at global route, +0.4 routed)
+     - 0
+     - +13.5 (sign-off, FF)
+     - 0
+     - 0
+     - 53,284 synthesized
+     - 58.1% at the floorplan, 64.4% routed, 13,108 um2 die
+   * - r22
+     - top, release 1.1 outline, ECO setup margin 5 ps
+     - 23ef6ee (flow of commit 4ace90f)
+     - routed, ECO, fill, GDS; whole sign-off (failed its levels and record checks only)
+     - +4.3 at sign-off (+17.6 after the tree, -16.0 and +2.2 at global route, +0.5 routed)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - 0
+     - 10,722 synthesized
+     - 135,034 um2 die
+   * - r22
+     - top, ECO setup margin 15 ps, second clean clone
+     - 23ef6ee (flow of commit a2cfcec)
+     - routed, ECO, fill, GDS; whole sign-off and measurements
+     - +18.9 at sign-off (stages as above up to the routed database, which is the same)
+     - 0
+     - +7.7 (sign-off, FF); flat -2.9 at FF
+     - 0
+     - 0
+     - 10,722 synthesized
+     - 135,034 um2 die
 
 Records:
 
@@ -301,6 +334,7 @@ Records:
 - `r19, where a rebuild of release 1.0 parts from r18 <r19_repeat.rst>`_
 - `r20, where the tile's cells go <r20_tile_area.rst>`_
 - `r21, release 1.0.1 from two clean rebuilds <r21_repeatable_release.rst>`_
+- `r22, release 1.1 laid out and signed off <r22_release_1_1.rst>`_
 
 Run r7 repeats r5 against the views of run r6's tile, with the tile's SS, TT and FF
 views each written in a session of its own; it decided nothing new.
