@@ -161,6 +161,19 @@ are in ``runs/signoff/dtf_tile_r22.txt`` and ``runs/signoff/dtf_top_r22.txt``:
    top   0.0227 u_merge/input_data[49] -> u_keeper/entry_data[76]    setup, SS
    top   0.0077 trk_data[9] -> u_track_in/head_data[9]               hold, FF
 
+``signoff run --release`` ran on the second clone's databases from the
+project checkout at 2ec86f4, with the lock beside it
+(``runs/signoff/*_r22_release.txt``), and ``make handoff`` read back every
+view of both levels (34 of 34):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   SIGNOFF PASS dtf_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dtf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   handoff: every view of both levels is in build/handoff and was read back
+
 Results
 -------
 

@@ -18,10 +18,12 @@ built it with `make -j 3 signoff THREADS=8` from a clean checkout
 
 - `dtf_tile`: SIGNOFF PASS, 28 passed, record 17 of 17. Setup +7.7 ps at SS,
   hold +13.5 ps at FF, 53,284 synthesized cells, die 13,108 um2, static drop
-  0.30% (VDD) and 0.27% (VSS), DRC clean. Release run: not yet read (see below).
+  0.30% (VDD) and 0.27% (VSS), DRC clean. Release run with the lock compared:
+  SIGNOFF PASS, 29 passed.
 - `dtf_top`: SIGNOFF PASS, 29 passed, record 22 of 22. Setup +18.9 ps at SS,
   hold +7.7 ps at FF, die 135,034 um2, static drop 0.69% (VDD, `u_tile7`) and
-  0.87% (VSS, `u_sram_res`), DRC clean. Release run: not yet read (see below).
+  0.87% (VSS, `u_sram_res`), DRC clean. Release run with the lock compared:
+  SIGNOFF PASS, 30 passed, record 22 of 22.
 
 `make measure` in the same run passed 27 of 28: flat timing of both netlists
 misses hold at FF by 2.9 ps on `trk_data[9]`, `trk_data[2]` and
@@ -84,7 +86,10 @@ repaired by the scripted ECO stage on the routed database, filled and streamed
 to GDS by `make`, on the outlines of release 1.1; a flow whose databases repeat
 from one run to the next (run r21, and in r22 the top's rebuild wrote the same
 routed database as the first build); the sign-off of both levels of release 1.1
-(SIGNOFF PASS from a clean checkout, record compared); the project's own
+(SIGNOFF PASS from a clean checkout, record compared, and in the release runs
+with the lock compared); views of both levels by `make handoff` on r22's
+databases, each read back by the tool that consumes it (34 of 34); the
+project's own
 measurements, each seen to fail on a bad input (`make check-bad`,
 `make check-bad-measure`, `make check-bad-handoff`).
 
@@ -95,7 +100,6 @@ Open:
   at 5 ps the same paths read +0.5 ps, so the margin raised to 15 ps for setup
   cost them 3.4 ps. The next step is a hold margin on those port paths in the
   top's ECO, judged by flat timing.
-- Release runs (`signoff run --release`) and `make handoff` of release 1.1 have not been read yet.
 - The tile's 26,000-cell estimate, in `signoff/pending` (Release 1.1, below).
 - The repeat on another machine is shown for release 1.0.1 only by the cause
   removed in r19; r22 ran on the same AMD machine as r21.
