@@ -16,3 +16,9 @@ unset_path_exceptions -from [get_ports {scan_in[*]}]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# Pad hold at the track input by 15 ps
+# Flat timing over both levels takes the port budgets from a mean clock arrival about
+# 11 ps earlier than the top's own view (run r22: 297.8 against 308.5 ps at FF), so the
+# track inputs met hold at the top by 7.7 ps and missed it flat by 2.9 ps.
+set_input_delay {*}$trig_outside -min -15 $track_in

@@ -246,6 +246,20 @@ so closing the flat miss needs a hold margin on these port paths that flat
 timing judges. It is not done in r22, and release 1.1 is not released until it
 is.
 
+A trial after r22 (commit of ``constraints/dtf_top_flow.sdc`` that follows
+2ec86f4) sets the track inputs' minimum input delay in the implementation
+constraints 15 ps below the budget, so that hold repair pads them for the
+flat view. The top was built again at 4 threads on r22's tile:
+
+.. code-block:: text
+
+   5_eco_start: setup worst slack -3.7 ps, hold worst slack 8.7 ps, 81 pins over a slew or capacitance limit
+   5_eco_round2: setup worst slack 18.5 ps, hold worst slack 11.1 ps, 0 pins over a slew or capacitance limit
+   MEASURE flat_hold_func_FF 11.1ps 0ps PASS
+
+Only the flat FF timing was measured on that trial. Its sign-off, the other
+measurements and a new record of the top's figures have not been run.
+
 Not checked
 -----------
 

@@ -98,8 +98,12 @@ Open:
 - Flat hold at FF misses by 2.9 ps on three `trk_data` inputs into
   `u_track_in/head_data` (`make measure`, r22). With the top's ECO setup margin
   at 5 ps the same paths read +0.5 ps, so the margin raised to 15 ps for setup
-  cost them 3.4 ps. The next step is a hold margin on those port paths in the
-  top's ECO, judged by flat timing.
+  cost them 3.4 ps. The commit after cf90727 pads hold on the track inputs in
+  the implementation constraints (15 ps below the budget); a trial build of
+  the top with it read flat hold +11.1 ps at FF and ECO setup +18.5 ps, but
+  its sign-off, measurements and record have not been run, so the tip of the
+  repository is not the signed-off layout of r22 (commit cf90727 and the flow
+  of 2ec86f4 are).
 - The tile's 26,000-cell estimate, in `signoff/pending` (Release 1.1, below).
 - The repeat on another machine is shown for release 1.0.1 only by the cause
   removed in r19; r22 ran on the same AMD machine as r21.
