@@ -290,7 +290,9 @@ module dtf_top #(
     end
   endgenerate
 
-  dtf_tile u_tile0 (
+  dtf_tile #(
+    .N_ENGINES (N_ENGINES)
+  ) u_tile0 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[1]),
     .dist_valid (spine_dist_valid[1]),
@@ -307,7 +309,9 @@ module dtf_top #(
     .scan_out   (tile_scan_out[0])
   );
 
-  dtf_tile u_tile1 (
+  dtf_tile #(
+    .N_ENGINES (N_ENGINES)
+  ) u_tile1 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[2]),
     .dist_valid (spine_dist_valid[2]),
@@ -324,7 +328,9 @@ module dtf_top #(
     .scan_out   (tile_scan_out[1])
   );
 
-  dtf_tile u_tile2 (
+  dtf_tile #(
+    .N_ENGINES (N_ENGINES)
+  ) u_tile2 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[3]),
     .dist_valid (spine_dist_valid[3]),
@@ -341,7 +347,9 @@ module dtf_top #(
     .scan_out   (tile_scan_out[2])
   );
 
-  dtf_tile u_tile3 (
+  dtf_tile #(
+    .N_ENGINES (N_ENGINES)
+  ) u_tile3 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[4]),
     .dist_valid (spine_dist_valid[4]),
@@ -358,7 +366,9 @@ module dtf_top #(
     .scan_out   (tile_scan_out[3])
   );
 
-  dtf_tile u_tile4 (
+  dtf_tile #(
+    .N_ENGINES (N_ENGINES)
+  ) u_tile4 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[1]),
     .dist_valid (spine_dist_valid[1]),
@@ -375,7 +385,9 @@ module dtf_top #(
     .scan_out   (tile_scan_out[4])
   );
 
-  dtf_tile u_tile5 (
+  dtf_tile #(
+    .N_ENGINES (N_ENGINES)
+  ) u_tile5 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[2]),
     .dist_valid (spine_dist_valid[2]),
@@ -392,7 +404,9 @@ module dtf_top #(
     .scan_out   (tile_scan_out[5])
   );
 
-  dtf_tile u_tile6 (
+  dtf_tile #(
+    .N_ENGINES (N_ENGINES)
+  ) u_tile6 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[3]),
     .dist_valid (spine_dist_valid[3]),
@@ -409,7 +423,9 @@ module dtf_top #(
     .scan_out   (tile_scan_out[6])
   );
 
-  dtf_tile u_tile7 (
+  dtf_tile #(
+    .N_ENGINES (N_ENGINES)
+  ) u_tile7 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[4]),
     .dist_valid (spine_dist_valid[4]),
