@@ -209,8 +209,10 @@ Findings from implementation
        a transfer raised during the reset carried an older snapshot and was
        loaded as the first shadow.
      - medium
-     - A request already raised when the ``clk_trig`` reset ends is
-       acknowledged without a load, and the reload starts a fresh transfer.
+     - After a ``clk_trig`` reset every request is acknowledged without a
+       load until the ``clk_cfg`` side's busy flag, sampled after the
+       release, reads low. Only a transfer whose snapshot follows the
+       release loads the shadow (Reset lengths).
      - run ``test=resets`` (write during a reset, event right after)
    * - I3
      - The reset synchronizer at the west end gated ``res_valid`` at the east

@@ -1555,11 +1555,17 @@ configuration crossing recovers from either reset in any cycle of a transfer:
   ``clk_trig`` side never loads a snapshot that is changing. While the
   ``clk_cfg`` reset pin is low the ``clk_trig`` side loads nothing.
 - A ``clk_trig`` reset clears the shadow's valid flag and raises a reload
-  request. A transfer request that is already raised when the reset ends may
-  carry a snapshot taken during the reset, before a later write. It is
-  acknowledged without a load, and the reload then starts a fresh transfer,
-  which reads the registers as they are. ``trk_ready`` stays low until that
-  transfer has loaded the shadow.
+  request. The ``clk_cfg`` side keeps a busy flag, which is low only while it
+  is idle with no transfer under way, and the ``clk_trig`` side takes it
+  through a two-stage synchronizer. After the reset the ``clk_trig`` side
+  acknowledges every request without a load until a sample of the flag taken
+  after the release reads low. A snapshot taken before the reset pin rose
+  belongs to a transfer that had ended by then, so the first load after the
+  reset comes from a transfer that reads the registers as they are after the
+  release. ``trk_ready`` stays low until that transfer has loaded the shadow.
+  Because every reset clears what the ``clk_trig`` side has seen of the flag,
+  this holds at any phase of the
+  two clocks and for resets that follow each other closely.
 
 The testbench's ``test=resets`` and ``test=cfg_resets`` runs apply each reset
 at its minimum length, alone and together, from a random start, in

@@ -24,6 +24,7 @@ module dtf_cfg_sync (
   reg  [1:0]   state;
   reg          dirty;
   reg          request;
+  reg          busy;
   reg          snapshot_load;
   reg          snapshot_gate_enable;
   reg  [123:0] snapshot;
@@ -37,10 +38,13 @@ module dtf_cfg_sync (
   reg          shadow_load;
   reg          shadow_gate_enable;
   reg          reload;
-  reg          armed;
+  reg          settle_first;
+  reg          settle;
+  reg          idle_seen;
   reg  [123:0] shadow;
   wire         shadow_clk;
   wire         request_synced;
+  wire         busy_synced;
   wire         cfg_running;
   wire         shadow_load_next;
   wire         stale_request;
@@ -63,6 +67,12 @@ module dtf_cfg_sync (
     .q   (request_synced)
   );
 
+  dtf_sync2 u_sync_busy (
+    .clk (clk_trig),
+    .d   (busy),
+    .q   (busy_synced)
+  );
+
   dtf_sync2 u_sync_cfg_reset (
     .clk (clk_trig),
     .d   (rst_cfg_pin_n),
@@ -73,17 +83,20 @@ module dtf_cfg_sync (
   assign transfer_start = (state == IDLE) & (dirty | reload_synced) & ~ack_synced;
 
   // A reset leaves the snapshot alone and waits for the acknowledge to fall,
-  // so that clk_trig never loads a snapshot that is changing.
+  // so that clk_trig never loads a snapshot that is changing. busy is low
+  // exactly while the state is IDLE, with no snapshot awaiting its load.
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
       state <= RELEASE;
       dirty <= 1'b1;
       request <= 1'b0;
+      busy <= 1'b1;
       snapshot_load <= 1'b0;
       snapshot_gate_enable <= 1'b1;
     end else begin
       snapshot_load <= transfer_start;
       snapshot_gate_enable <= transfer_start;
+      busy <= ~((state == IDLE) & ~transfer_start) & ~((state == RELEASE) & ~ack_synced);
       if (config_written) begin
         dirty <= 1'b1;
       end else if (transfer_start) begin
@@ -133,25 +146,29 @@ module dtf_cfg_sync (
 
   // Load the shadow once for each request. Requests are ignored while the
   // clk_cfg reset pin is asserted, because the clk_cfg side holds no valid
-  // state until its reset has acted. A request that is already raised when
-  // the clk_trig reset ends carries a snapshot taken during the reset, which
-  // can be older than a write made since. It is acknowledged without a load,
-  // and the reload request then starts a fresh transfer.
-  assign shadow_load_next = request_synced & ~ack & ~shadow_load & cfg_running & armed;
-  assign stale_request = request_synced & ~ack & ~armed;
+  // state until its reset has acted. After a clk_trig reset every request is
+  // acknowledged without a load until busy, sampled after the reset, has been
+  // seen low: a snapshot taken before the reset pin rose belongs to a transfer
+  // that had ended by then, so only snapshots taken after the release load.
+  assign shadow_load_next = request_synced & ~ack & ~shadow_load & cfg_running & idle_seen;
+  assign stale_request = request_synced & ~ack & ~idle_seen;
 
   always @(posedge clk_trig) begin
     if (!rst_trig_n) begin
       ack <= 1'b0;
-      armed <= 1'b0;
+      settle_first <= 1'b0;
+      settle <= 1'b0;
+      idle_seen <= 1'b0;
       shadow_load <= 1'b0;
       shadow_gate_enable <= 1'b1;
       shadow_valid <= 1'b0;
       reload <= 1'b1;
     end else begin
       ack <= cfg_running & (shadow_load | stale_request | (ack & request_synced));
-      if (!request_synced) begin
-        armed <= 1'b1;
+      settle_first <= 1'b1;
+      settle <= settle_first;
+      if (settle & ~busy_synced) begin
+        idle_seen <= 1'b1;
       end
       shadow_load <= shadow_load_next;
       shadow_gate_enable <= shadow_load_next;
