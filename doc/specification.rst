@@ -1564,8 +1564,8 @@ configuration crossing recovers from either reset in any cycle of a transfer:
   reset comes from a transfer that reads the registers as they are after the
   release. ``trk_ready`` stays low until that transfer has loaded the shadow.
   Because every reset clears what the ``clk_trig`` side has seen of the flag,
-  this holds at any phase of the
-  two clocks and for resets that follow each other closely.
+  this holds at any phase of the two clocks and for resets that follow each
+  other closely.
 
 The testbench's ``test=resets`` and ``test=cfg_resets`` runs apply each reset
 at its minimum length, alone and together, from a random start, in
