@@ -1398,9 +1398,29 @@ Both outlines are fixed figures in the floorplans, and both are goals on
 RTL freeze of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL of release 1.1 is frozen at commit 23ef6ee: ``rtl/`` as of that
-commit is what the layout of release 1.1 is built from. A later change to it
-reopens the outline above, the layout and the sign-off.
+The RTL of release 1.1 was frozen at commit 23ef6ee. Two repairs have changed
+it since, and ``rtl/`` as of commit 524948e is what the layout of release 1.1
+is built from. Neither changes the tile, whose netlist at ``N_ENGINES`` = 1 is
+that of the freeze, or the outline above. A later change reopens the outline,
+the layout and the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 4a0ed2a
+     - ``dtf_top`` passes ``N_ENGINES`` to its eight tiles.
+     - At ``N_ENGINES`` = 3 the tiles kept one engine each while dispatch and
+       the ID register took three, and the pair FIFO overflowed in the first
+       full event.
+   * - 524948e
+     - After a ``clk_trig`` reset the crossing loads only a snapshot taken
+       after the release (`Reset lengths`_).
+     - A write that landed during the reset could be missing from the first
+       shadow, so the first events ran with the previous value of the last
+       register written.
 
 Power grid
 ----------
