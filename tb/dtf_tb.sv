@@ -22,10 +22,12 @@ module dtf_tb;
   localparam logic [7:0] OP_RESET_TRIG = 8'h31;
   localparam logic [7:0] OP_RESET_CFG = 8'h32;
   localparam logic [7:0] OP_RESET_BOTH = 8'h33;
+  localparam logic [7:0] OP_RELOAD_RACE = 8'h34;
   localparam logic [7:0] OP_READY = 8'h40;
   localparam logic [7:0] OP_GAPS = 8'h41;
   localparam logic [7:0] OP_STALL_CLEAR = 8'h42;
   localparam logic [7:0] OP_STALL_CHECK = 8'h43;
+  localparam logic [7:0] OP_HOLD_INPUT = 8'h44;
   localparam logic [7:0] OP_PHASE = 8'h50;
   localparam logic [7:0] OP_FIGURE_TIME = 8'h51;
   localparam logic [7:0] OP_FIGURE_RATE = 8'h52;
@@ -45,8 +47,12 @@ module dtf_tb;
   localparam int TRIG_RESET_DELAY = 3;
   localparam int CFG_RESET_DELAY = 3;
 
-  // Interface rule for a register write to reach the events behind it
+  // Interface rules for a register write to reach the events behind it, and for trk_ready after a clk_trig reset
   localparam real SETTLE_NS = 400.0;
+  localparam real RELOAD_NS = 300.0;
+
+  // Minimum length of a clk_trig reset
+  localparam int TRIG_RESET_CYCLES = 16;
 
   localparam real CFG_PERIOD_NS = 20.0;
   localparam int STIM_DEPTH = 16384;
@@ -109,12 +115,14 @@ module dtf_tb;
   string       test_name = "";
   int          seed = 1;
   real         period_ns = 1.0395;
+  int          engines = 0;
   logic [71:0] stim [STIM_DEPTH];
   logic [67:0] expect_words [EXPECT_DEPTH];
   int          stim_count = 0;
   int          expect_count = 0;
   longint      watchdog_cycles = 0;
   int          errors = 0;
+  int          error_limit = MAX_ERRORS;
   bit          trace = 1'b0;
   bit          finished = 1'b0;
   longint      cycle = 0;
@@ -132,6 +140,10 @@ module dtf_tb;
   int          trig_flush_tail = 0;
   real         trig_assert_offset = 0.0;
   real         cfg_assert_offset = 0.0;
+  int          reload_races = 0;
+  int          reload_wrong = 0;
+  int          reload_errors = 0;
+  string       reload_text = "";
 
   // Input stream state
   logic [64:0] in_queue [QUEUE_DEPTH];
@@ -170,6 +182,7 @@ module dtf_tb;
   logic        previous_ack = 1'b0;
   logic        previous_we = 1'b0;
   logic [31:0] previous_rdata = 32'd0;
+  int          cfg_ack_rises = 0;
 
   // Report and stop
 
@@ -177,11 +190,30 @@ module dtf_tb;
     return $sformatf("%0.3f ns (cycle %0d)", $realtime, cycle);
   endfunction
 
+  // Give the verdict of the last reload placement once its words have been checked
+  task automatic reload_report();
+    if (reload_text == "") begin
+      return;
+    end
+    if (errors > reload_errors) begin
+      reload_wrong++;
+      $display("reload %0d: %s, %0d failed %s", reload_races, reload_text, errors - reload_errors,
+               errors - reload_errors == 1 ? "check" : "checks");
+    end else begin
+      $display("reload %0d: %s, result words right", reload_races, reload_text);
+    end
+    reload_text = "";
+  endtask
+
   task automatic finish_run();
     if (finished) begin
       return;
     end
     finished = 1'b1;
+    if (reload_races > 0) begin
+      reload_report();
+      $display("%0d reload placements checked, %0d failed", reload_races, reload_wrong);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -196,7 +228,7 @@ module dtf_tb;
     end
     errors++;
     $display("BENCH FAIL at %s: %s", now_text(), message);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= error_limit) begin
       finish_run();
     end
   endtask
@@ -289,8 +321,8 @@ module dtf_tb;
       in_barrier = -1;
     end
 
-    // Words pushed after the reset pin fell wait behind in_barrier until the reset holds the port,
-    // because a word taken in the first edges of a reset is legally lost.
+    // Words pushed after the reset pin fell or after a hold wait behind in_barrier until the reset
+    // holds the port, because a word taken in the first edges of a reset is legally lost.
     if (!holding) begin
       if (in_head < in_tail && (in_barrier < 0 || in_head < in_barrier) && $urandom_range(255) >= in_gap_chance) begin
         trk_valid <= 1'b1;
@@ -454,6 +486,10 @@ module dtf_tb;
     previous_rdata <= cfg_rdata;
   end
 
+  always @(posedge cfg_ack) begin
+    cfg_ack_rises++;
+  end
+
   // Waits
 
   task automatic tick();
@@ -469,11 +505,15 @@ module dtf_tb;
   // Register port requester
 
   task automatic cfg_transfer(input bit write, input logic [5:0] address, input logic [31:0] data,
-                              output logic [31:0] read_data, output bit aborted);
+                              input bit back_to_back, output logic [31:0] read_data, output bit aborted);
     int waited;
     aborted = 1'b0;
     read_data = 32'd0;
-    cfg_tick();
+
+    // A back-to-back request rises in the cycle in which cfg_ack is seen low, the fastest rate
+    if (!back_to_back) begin
+      cfg_tick();
+    end
     cfg_req <= 1'b1;
     cfg_we <= write;
     cfg_addr <= address;
@@ -516,10 +556,10 @@ module dtf_tb;
     end while (cfg_ack);
   endtask
 
-  task automatic cfg_write(input logic [5:0] address, input logic [31:0] data);
+  task automatic cfg_write(input logic [5:0] address, input logic [31:0] data, input bit back_to_back = 1'b0);
     logic [31:0] read_data;
     bit          aborted;
-    cfg_transfer(1'b1, address, data, read_data, aborted);
+    cfg_transfer(1'b1, address, data, back_to_back, read_data, aborted);
     if (aborted) begin
       $display("register %02h write of %08h cut by rst_cfg_n at %s", address, data, now_text());
     end else begin
@@ -530,7 +570,7 @@ module dtf_tb;
   task automatic cfg_read(input logic [5:0] address, input logic [31:0] expected);
     logic [31:0] read_data;
     bit          aborted;
-    cfg_transfer(1'b0, address, 32'd0, read_data, aborted);
+    cfg_transfer(1'b0, address, 32'd0, 1'b0, read_data, aborted);
     if (read_data !== expected) begin
       fail($sformatf("register %02h reads %08h, expected %08h", address, read_data, expected));
     end else begin
@@ -541,9 +581,11 @@ module dtf_tb;
   task automatic cfg_read_id();
     logic [31:0] read_data;
     bit          aborted;
-    cfg_transfer(1'b0, 6'h00, 32'd0, read_data, aborted);
+    cfg_transfer(1'b0, 6'h00, 32'd0, 1'b0, read_data, aborted);
     if (read_data[31:8] !== 24'h445446 || read_data[7:4] !== 4'd0 || read_data[3:0] < 1 || read_data[3:0] > 3) begin
       fail($sformatf("ID reads %08h, expected 445446 and N_ENGINES 1 to 3", read_data));
+    end else if (engines > 0 && read_data[3:0] != engines) begin
+      fail($sformatf("ID reads %08h, expected N_ENGINES %0d", read_data, engines));
     end else begin
       $display("ID reads %08h (N_ENGINES %0d) at %s", read_data, read_data[3:0], now_text());
     end
@@ -551,12 +593,20 @@ module dtf_tb;
 
   // Resets
 
+  // Lower rst_trig_n. Words queued from here on, or from an earlier hold of the input,
+  // wait until the reset holds the port.
+  task automatic trig_reset_fall();
+    rst_trig_n = 1'b0;
+    if (in_barrier < 0) begin
+      in_barrier = in_tail;
+    end
+    trig_flush_tail = in_barrier;
+  endtask
+
   task automatic trig_reset_assert(input int cycles);
     trig_assert_offset = period_ns * 0.4 * $urandom_range(0, 100) / 100.0;
     #(trig_assert_offset);
-    rst_trig_n = 1'b0;
-    trig_flush_tail = in_tail;
-    in_barrier = in_tail;
+    trig_reset_fall();
     $display("rst_trig_n asserted for %0d cycles at %s", cycles, now_text());
     fork
       begin
@@ -692,6 +742,66 @@ module dtf_tb;
     endcase
   endtask
 
+  // Write one register a, b, a, b back to back, with rst_trig_n low from a time after the third
+  // acknowledge to a time after the fourth, so that the fourth write lands inside the reset
+  task automatic reload_race(input logic [63:0] arg);
+    real         fall_ns;
+    real         rise_ns;
+    logic [5:0]  address;
+    logic [31:0] first;
+    logic [31:0] second;
+    int          acks;
+    real         fall_at;
+    real         rise_at;
+    real         ready_at;
+    fall_ns = arg[63:52] / 10.0;
+    rise_ns = arg[51:40] / 10.0;
+    address = arg[37:32];
+    first = {16'd0, arg[31:16]};
+    second = {16'd0, arg[15:0]};
+    reload_report();
+    reload_errors = errors;
+    acks = cfg_ack_rises;
+    fall_at = 0.0;
+    rise_at = 0.0;
+    fork
+      begin
+        cfg_write(address, first);
+        cfg_write(address, second, 1'b1);
+        cfg_write(address, first, 1'b1);
+        cfg_write(address, second, 1'b1);
+      end
+      begin
+        wait (cfg_ack_rises == acks + 3);
+        #(fall_ns);
+        fall_at = $realtime;
+        if (cfg_ack_rises != acks + 3) begin
+          fail("the fourth write was acknowledged before rst_trig_n fell");
+        end
+        trig_reset_fall();
+        wait (cfg_ack_rises == acks + 4);
+        #(rise_ns);
+        rst_trig_n = 1'b1;
+        rise_at = $realtime;
+      end
+    join
+
+    // check the reset length and the reload
+    if (rise_at - fall_at < TRIG_RESET_CYCLES * period_ns) begin
+      fail($sformatf("rst_trig_n was low for %0.3f ns, less than %0d clk_trig cycles", rise_at - fall_at, TRIG_RESET_CYCLES));
+    end
+    while (!trk_ready && $realtime - rise_at < RELOAD_NS + period_ns) begin
+      tick();
+    end
+    ready_at = $realtime - 0.05;
+    if (!trk_ready || ready_at - rise_at > RELOAD_NS) begin
+      fail($sformatf("trk_ready is not high %0.0f ns after rst_trig_n rose", RELOAD_NS));
+    end
+    reload_races++;
+    reload_text = $sformatf("rst_trig_n low from %0.1f ns after write 3 to %0.1f ns after write 4 (%0.1f ns), trk_ready %0.1f ns later",
+                            fall_ns, rise_ns, rise_at - fall_at, ready_at - rise_at);
+  endtask
+
   // Command interpreter
 
   task automatic push_track(input bit last, input logic [63:0] word);
@@ -740,6 +850,8 @@ module dtf_tb;
   task automatic figure_rate(input longint first, input longint last);
     longint span;
     int     rate;
+    int     shortest;
+    int     longest;
     while (packets <= last) begin
       tick();
     end
@@ -747,6 +859,18 @@ module dtf_tb;
     rate = int'((span + last - first - 1) / (last - first));
     $display("packets %0d to %0d: %0d cycles for %0d events", first, last, span, last - first);
     $display("FIGURE cycles_per_event %0d", rate);
+
+    // Hold the full-load period to 23 x 12 / E + D + 37 cycles. The drain D lies between the
+    // engine latency (88) and its value at one engine (103), because more engines start the last pairs sooner.
+    if (engines > 0) begin
+      shortest = 23 * 12 / engines + 88 + 37;
+      longest = 23 * 12 / engines + 103 + 37;
+      if (rate < shortest || rate > longest) begin
+        fail($sformatf("%0d cycles an event at N_ENGINES %0d, expected %0d to %0d", rate, engines, shortest, longest));
+      end else begin
+        $display("%0d cycles an event at N_ENGINES %0d, inside %0d to %0d", rate, engines, shortest, longest);
+      end
+    end
   endtask
 
   task automatic check_latency(input longint drain_cycles);
@@ -804,6 +928,7 @@ module dtf_tb;
         OP_FLUSH_TO: trig_flush_to = int'(arg);
         OP_RESET_TRIG: reset_trig(arg);
         OP_RESET_CFG: reset_cfg(arg);
+        OP_RELOAD_RACE: reload_race(arg);
         OP_RESET_BOTH: begin
           fork
             trig_reset_assert(int'(arg[31:16]));
@@ -815,6 +940,7 @@ module dtf_tb;
           ready_low_chance = int'(arg[7:0]);
         end
         OP_GAPS: in_gap_chance = int'(arg);
+        OP_HOLD_INPUT: in_barrier = in_tail;
         OP_STALL_CLEAR: stall_cycles = 0;
         OP_STALL_CHECK: begin
           if (stall_cycles < longint'(arg)) begin
@@ -863,6 +989,10 @@ module dtf_tb;
     end
     void'($urandom(seed));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("error_limit=%d", error_limit));
+    if ($value$plusargs("engines=%d", engines)) begin
+      $display("the ID register must give N_ENGINES %0d", engines);
+    end
     $display("run %s, seed %0d, clk_trig period %0.4f ns", test_name, seed, period_ns);
 
     // check that both files were read
