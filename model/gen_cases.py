@@ -31,10 +31,12 @@ OP_FLUSH_TO = 0x30
 OP_RESET_TRIG = 0x31
 OP_RESET_CFG = 0x32
 OP_RESET_BOTH = 0x33
+OP_RELOAD_RACE = 0x34
 OP_READY = 0x40
 OP_GAPS = 0x41
 OP_STALL_CLEAR = 0x42
 OP_STALL_CHECK = 0x43
+OP_HOLD_INPUT = 0x44
 OP_PHASE = 0x50
 OP_FIGURE_TIME = 0x51
 OP_FIGURE_RATE = 0x52
@@ -69,6 +71,12 @@ FIGURE_NAMES = {
 # Minimum reset lengths of the specification, in cycles of each reset's own clock
 TRIG_RESET_CYCLES = 16
 CFG_RESET_CYCLES = 4
+
+TRIG_PERIOD_NS = 1.0395
+CFG_PERIOD_NS = 20.0
+
+# Register accesses back to back at the fastest rate, one every four clk_cfg cycles
+ACCESS_NS = 4 * CFG_PERIOD_NS
 
 EVENT_PERIOD = 432
 MAX_TRACKS = 24
@@ -218,6 +226,26 @@ class Run:
         self.event_number = 0
         self.registers = dict(model.DEFAULT_CONFIG)
         self.possible.append(dict(self.registers))
+
+    def reload_race(self, address, first, second, fall_ns, rise_ns, tracks):
+        # Write first, second, first, second with rst_trig_n low from fall_ns after the third
+        # acknowledge to rise_ns after the fourth, and offer the event through the reset.
+        # The reload after the reset reads the registers as they are, so the event sees second.
+        if ACCESS_NS - fall_ns + rise_ns < TRIG_RESET_CYCLES * TRIG_PERIOD_NS:
+            raise ValueError("%s: a reset from %.1f to %.1f ns is shorter than the minimum" % (self.name, fall_ns, rise_ns))
+        if not (0 <= fall_ns <= 409.5 and 0 <= rise_ns <= 409.5):
+            raise ValueError("%s: the reset times do not fit their 12-bit fields of 0.1 ns" % self.name)
+        name = FIELDS[address - 1]
+        differs(tracks, dict(self.registers, **{name: first}), dict(self.registers, **{name: second}))
+        self.command(OP_FLUSH_TO, len(self.expected) + 1)
+        self.command(OP_HOLD_INPUT)
+        self.event_number = 0
+        self.registers[name] = second
+        self.possible = [dict(self.registers)]
+        start = self.send(tracks)
+        arg = (round(fall_ns * 10) << 52) | (round(rise_ns * 10) << 40) | (address << 32) | (first << 16) | second
+        self.command(OP_RELOAD_RACE, arg)
+        return start
 
     def register_write(self, address, data):
         if 1 <= address <= LAST_ADDRESS:
@@ -826,6 +854,23 @@ def registers(seed):
     run.write_files()
 
 
+# Reset placements of the reload race in the resets run, in ns after the third and the fourth acknowledge
+RELOAD_PLACEMENTS = ((0, 0), (12, 4), (24, 16), (36, 8), (48, 18), (60, 2), (76, 14), (28, 30))
+RELOAD_FIRST = 600
+RELOAD_SECOND = 3000
+
+
+def reload_event(rng, cfg):
+    # Draw three positive and three negative tracks whose packet tells R_REF = RELOAD_FIRST from RELOAD_SECOND
+    first = dict(cfg, R_REF=RELOAD_FIRST)
+    second = dict(cfg, R_REF=RELOAD_SECOND)
+    for attempt in range(200):
+        tracks = event_tracks(rng, 3, 3)
+        if model.event(tracks, first, 0, 0) != model.event(tracks, second, 0, 0):
+            return tracks
+    raise ValueError("no event tells the two values of R_REF apart")
+
+
 def resets(seed):
     run = Run("resets", seed, 250000)
     rng = run.rng
@@ -915,6 +960,29 @@ def resets(seed):
     run.read(address_of("R_REF"))
     run.settle()
     run.send(full_event(rng))
+    run.wait_output()
+
+    # release clk_trig right after a write made inside its reset
+    run.phase("reload")
+    for fall_ns, rise_ns in RELOAD_PLACEMENTS:
+        run.reload_race(address_of("R_REF"), RELOAD_FIRST, RELOAD_SECOND, fall_ns, rise_ns, reload_event(rng, run.registers))
+        run.wait_output()
+    run.write_files()
+
+
+def reload_sweep(seed):
+    run = Run("reload_sweep", seed, 800000)
+    rng = run.rng
+
+    # sweep the reset over the fourth write: the fall every 4 ns up to 76 ns after the third
+    # acknowledge, the rise every 2 ns up to 40 ns after the fourth, at the minimum length or longer
+    run.phase("sweep")
+    for fall_ns in range(0, 77, 4):
+        for rise_ns in range(0, 41, 2):
+            if ACCESS_NS - fall_ns + rise_ns < TRIG_RESET_CYCLES * TRIG_PERIOD_NS:
+                continue
+            run.reload_race(address_of("R_REF"), RELOAD_FIRST, RELOAD_SECOND, fall_ns, rise_ns, reload_event(rng, run.registers))
+            run.wait_output()
     run.write_files()
 
 
@@ -1108,6 +1176,46 @@ def drain(seed):
     run.write_files()
 
 
+def passing_event(rng, run, positives, negatives, style="physical"):
+    # Draw an event whose pairs all pass the cuts and the window
+    tracks = event_tracks(rng, positives, negatives, style, "alternate")
+    pairs = sum(len(words) for words in pair_words(tracks, run.registers))
+    if pairs != positives * negatives:
+        raise ValueError("%s: a pair of the event fails a cut or the window" % run.name)
+    return tracks
+
+
+def engines(seed):
+    run = Run("engines", seed, 60000)
+    rng = run.rng
+
+    # read the engine count
+    run.phase("id")
+    run.read(ID_ADDRESS)
+
+    # full events with every pair passing, alone and back to back
+    run.phase("full")
+    for index in range(2):
+        run.send(passing_event(rng, run, MAX_TRACKS, MAX_TRACKS, "jet"))
+        run.wait_output()
+    for index in range(6):
+        run.send(passing_event(rng, run, MAX_TRACKS, MAX_TRACKS, rng.choice(["physical", "jet"])))
+    run.wait_output()
+
+    # give tile 0 three positive tracks and two or more negatives
+    run.phase("tile")
+    for negatives in (2, 3, 5, 13, 24):
+        run.send(passing_event(rng, run, 3, negatives))
+    run.wait_output()
+
+    # stream random events against a random link
+    run.phase("random")
+    run.ready(READY_RANDOM, 64)
+    for index in range(16):
+        run.send(random_event(rng))
+    run.write_files()
+
+
 # Rounding probes
 
 PROBE_ATTEMPTS = 50000
@@ -1291,6 +1399,8 @@ RUNS = {
     "rounding": lambda: rounding(9),
     "cut_event": lambda: cut_event(10),
     "drain": lambda: drain(11),
+    "reload_sweep": lambda: reload_sweep(12),
+    "engines": lambda: engines(13),
 }
 
 
