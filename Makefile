@@ -7,6 +7,7 @@
 # Clean:                 clean-tile clean-top
 #
 # Checks:                check-floorplan-tile check-floorplan-fault unit-engine unit-tile coverage
+#                        bench-reload bench-engines
 #
 # Variables: THREADS (default 4), TILE_BUILD, TOP_BUILD, TILE_SDC, TOP_SDC.
 # N_ENGINES is the RTL's own default: a hardened tile takes no parameter override.
@@ -261,6 +262,22 @@ COVERAGE_DESIGN ?= design.json
 .PHONY: coverage
 coverage:
 	python3 scripts/coverage.py --design $(COVERAGE_DESIGN) --out $(COVERAGE_BUILD) --jobs $(THREADS)
+
+# Testbench runs beside the sign-off list: the reload sweep, and every run with dtf_top at
+# N_ENGINES = 3 and 2, built from a copy of the testbench that sets the parameter
+BENCH_BUILD ?= build/bench
+
+.PHONY: bench-reload bench-engines
+bench-reload:
+	python3 tests/bench/run_bench.py --out $(BENCH_BUILD)/reload --jobs $(THREADS) "test=reload_sweep +error_limit=5000"
+
+bench-engines:
+	@status=0; \
+	for engines in 3 2; do \
+	  python3 tests/bench/run_bench.py --out $(BENCH_BUILD)/engines_$$engines --engines $$engines --jobs $(THREADS) \
+	    --signoff-runs test=engines || status=1; \
+	done; \
+	exit $$status
 
 unit-engine:
 	tests/unit/run_engine.sh
