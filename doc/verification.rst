@@ -194,7 +194,7 @@ makes no progress.
    * - ``test=resets``
      - ``rst_trig_n`` alone at its minimum length at many offsets of an
        input burst and of an output packet, with writes during the reset, and
-       both resets together
+       both resets together; then eight placements of the reload race below
    * - ``test=cfg_resets``
      - ``rst_cfg_n`` alone in mid-traffic and in each cycle of a register
        transfer, and an access in the first cycle after it ends
@@ -215,11 +215,66 @@ makes no progress.
        the exact cycles from its last track to its result header
        (specification, Event timeline), the last pair meeting every turn of
        the engine count
+   * - ``test=reload_sweep``
+     - the reload race at 404 placements
+   * - ``test=engines``
+     - the ID, full events with every pair passing, alone and back to back,
+       three positive tracks in tile 0 against 2 to 24 negatives, and random
+       events against a random link
 
 The testbench also checks the port protocols: no transfer while a reset holds
 a port, data held while stalled, ``res_last`` where the header's pair count
 puts it, ``cfg_ack`` only after ``cfg_req``, and no unknown value on a control
 output after reset.
+
+In the reload race, ``R_REF`` is written 600, 3000, 600 and 3000 at the
+fastest rate, one access every four ``clk_cfg`` cycles. ``rst_trig_n`` falls
+a set time after the third ``cfg_ack`` rises and rises a set time after the
+fourth, so the fourth write lands inside the reset. An event of three positive
+and three negative tracks, whose packet differs between the two values, is
+offered through the reset and must come out as the model gives it at 3000,
+because the reload reads the registers as they are after the reset
+(specification, Reset lengths). The race also checks that the reset lasts at
+least 16 ``clk_trig`` cycles and that ``trk_ready`` rises within 300 ns of the
+pin (interface, Resets), and it prints each placement's verdict once the
+event's words have been checked. ``test=reload_sweep`` places the fall every
+4 ns from 0 to 76 ns after the third acknowledge and the rise every 2 ns from
+0 to 40 ns after the fourth, leaving out the 16 placements that would make the
+reset shorter than its minimum.
+
+Runs beside the sign-off list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command takes twelve runs at most and forbids parameter
+overrides in the testbench, so two make targets build the testbench on their
+own, as ``make coverage`` does, and run the rest. Each fails unless every run
+ends with ``BENCH PASS`` and no assertion fires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it checks
+   * - ``make bench-reload``
+     - ``test=reload_sweep``, with the stop after ten errors lifted
+       (``+error_limit``), so that the run goes on and counts every failing
+       placement
+   * - ``make bench-engines``
+     - the twelve listed runs and ``test=engines`` with ``dtf_top`` at
+       ``N_ENGINES`` = 3 and then 2, from a copy of the testbench whose
+       ``dut`` instance is given the parameter. ``+engines`` holds the ID to
+       ``0x44544600`` plus that count and the workload's period to
+       23 x 12 / E + D + 37 cycles with D from 88 (the engine latency) to 103
+       (its value at one engine), that is 217 to 232 cycles at three engines.
+
+``test=drain`` is not run at two or three engines, because the specification
+gives the exact drain latency at one engine only. On the RTL of commit
+0286109, in which the crossing could load a snapshot taken during the reset
+and ``dtf_top`` did not pass ``N_ENGINES`` to its tiles, ``make bench-reload``
+failed 184 of the 404 placements (every rise up to 18 ns after the fourth
+acknowledge, none from 20 ns), ``test=resets`` failed at its first reload
+placement, and ``make bench-engines`` failed 12 of 13 runs at each count on the
+pair former's ``pair FIFO overflow`` or the track store check.
 
 RTL assertions
 --------------
@@ -441,6 +496,12 @@ Known weaknesses
   tile 0 only, and it takes the engine count's phase from the reset pin, so it
   assumes that the reset synchronizer releases on its nominal edge. This holds
   in every simulation, which has no metastability.
+- At two and three engines the drain latency is not checked exactly, and the
+  full-load period only within the range that D allows.
+- The reload race writes ``R_REF`` only. The crossing copies all nine
+  registers in one snapshot, so the other registers take the same path. The
+  phase between the two clocks is not swept on its own. It moves by about
+  0.24 ns with every ``clk_cfg`` cycle, so the placements meet many phases.
 - ``make unit-tile`` catches the power-only survivors from inside the tile, but
   the mutants check does not run the unit benches.
 - Detailed routing depends on the thread count. A tile routed at 6 threads

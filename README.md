@@ -183,6 +183,7 @@ Main targets:
     make picture-clock CLOCK_PICTURE_ODB=...             # SVG of a level's clock tree
     make unit-engine unit-tile                           # unit benches against the model
     make coverage                                        # line and branch coverage of the testbench's runs
+    make bench-reload bench-engines                      # reload sweep, and the top at three and two engines
     make check-fourstate check-synth check-bad           # own measurement scripts
     signoff run signoff/dtf_top.toml --only lock,design,bench
 
