@@ -213,7 +213,9 @@ Findings from implementation
        load until the ``clk_cfg`` side's busy flag, sampled after the
        release, reads low. Only a transfer whose snapshot follows the
        release loads the shadow (Reset lengths).
-     - run ``test=resets`` (write during a reset, event right after)
+     - run ``test=resets`` (write during a reset, event right after, and
+       writes back to back with the last inside a reset that ends right after
+       it) and ``make bench-reload`` (404 placements of that reset)
    * - I3
      - The reset synchronizer at the west end gated ``res_valid`` at the east
        pins in the same cycle, 307 ps over the cycle at placement.
