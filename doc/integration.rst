@@ -111,7 +111,10 @@ Clocks
 edge, so that it sits beside the chip's clock generator. ``clk_cfg`` is the
 third pin along the same edge. Drive both from your own clock network with the
 periods below. The two clocks are asynchronous to each other, and every path
-between them passes a two-stage synchronizer inside the block.
+between them passes a two-stage synchronizer inside the block. You may stop
+``clk_cfg`` in function mode. Register writes and the reload of the
+configuration after a ``clk_trig`` reset then wait for it (interface document,
+When configuration applies and Resets).
 
 .. list-table::
    :header-rows: 1

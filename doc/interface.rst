@@ -110,25 +110,28 @@ charge's overflow flag in the header.
        been reloaded
      - see `Resets`_
    * - eight events are held (an event holds its slot from its first word
-       until the last word of its packet has been read for output), and the
-       next word would start a ninth
+       until the last word of its packet has been read for output).
+       ``trk_ready`` falls in the cycle after the last word of the eighth
+       event, so no word of a ninth is taken.
      - until a packet has been read out, plus at most one cycle
    * - a word waits for its SRAM while dispatch reads the same SRAM (reads
        win)
      - at most 24 consecutive cycles, while the positive tracks of an event
        are sent to the tiles, and single cycles during the negative broadcast
 
-``trk_ready`` never falls in the middle of an event because of the slots: the
-slot is taken by the event's first word. Two words are buffered at the pins, so
-``trk_ready`` falls two transfers after the word in front stops moving.
+``trk_ready`` never falls in the middle of an event because of the slots. In an
+SRAM stall the pins take two more words into their buffer, so ``trk_ready``
+falls two transfers after the word in front stops moving.
 
 Result output
 -------------
 
 A word is transferred on a rising edge of ``clk_trig`` where ``res_valid`` and
-``res_ready`` are both high. Each event gives one packet (header, then its pairs
-in descending key order), with ``res_last`` on the final word and on the header
-when no pair is kept. Packets leave in the order in which their first track
+``res_ready`` are both high. While ``res_valid`` is high and ``res_ready`` low,
+``res_valid``, ``res_last`` and ``res_data`` hold, except in a ``clk_trig``
+reset. Each event gives one packet (header, then its pairs in descending key
+order), with ``res_last`` on the final word and on the header when no pair is
+kept. Packets leave in the order in which their first track
 words arrived and are never interleaved. You may hold ``res_ready`` low for any
 time, and no word is lost or repeated. ``res_data`` and ``res_last`` are defined
 only while ``res_valid`` is high.
@@ -142,11 +145,12 @@ output reads at the result SRAM.
 
 The time from an event's last track word to its header depends on the event and
 on the events ahead of it. With the block otherwise idle, ``res_ready`` high and
-``N_ENGINES`` = 1, the header of an event with no pair to form leaves about 108
-cycles after the last track word, and that of a full event (24 + 24 tracks)
-about 516 cycles after it. An event behind others waits about one repeat
-period (specification, Event timeline) for each event ahead of it, and at most
-eight events are held.
+``N_ENGINES`` = 1, the header of an event with no pair to form is taken exactly
+108 cycles after the edge that takes the last track word. That of a full event
+(24 + 24 tracks) is taken at most 519 cycles after it. When every pair passes
+it is taken 516 to 519 cycles after it, with the phase of the tiles' four-cycle
+count. An event behind others waits about one repeat period (specification,
+Event timeline) for each event ahead of it, and at most eight events are held.
 
 Register port
 -------------
@@ -155,13 +159,14 @@ The register port is a four-phase request/acknowledge handshake on
 ``clk_cfg``. You raise ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and, for a
 write, ``cfg_wdata``, and hold them until ``cfg_ack`` is high. The block
 performs the access and raises ``cfg_ack``. For a read, ``cfg_rdata`` holds the
-value while ``cfg_ack`` is high and until the next access. You then lower
-``cfg_req``, and the block lowers ``cfg_ack``. A new request may start once
-``cfg_ack`` is low.
+value while ``cfg_ack`` is high and until the next access or a ``clk_cfg``
+reset, which clears it to zero. You then lower ``cfg_req``, and the block
+lowers ``cfg_ack``. A new request may start once ``cfg_ack`` is low.
 
 If the first rising edge of ``clk_cfg`` that samples ``cfg_req`` high is edge
-k, the access is made on edge k + 1 and ``cfg_ack`` is high after it. If the
-first edge that samples ``cfg_req`` low is edge j, ``cfg_ack`` is low after
+k, the access is made on edge k + 1 and ``cfg_ack`` is high after it. A request
+first sampled just after a ``clk_cfg`` reset is the exception (see `Resets`_).
+If the first edge that samples ``cfg_req`` low is edge j, ``cfg_ack`` falls on
 edge j + 1. ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` must be stable from edge
 k until you see ``cfg_ack`` high. A complete access therefore takes at least
 four ``clk_cfg`` cycles. ``cfg_rdata`` is meaningful only for reads.
@@ -246,8 +251,14 @@ shadow when its dispatch begins, so these rules hold:
 
 Writes that follow each other quickly all reach the shadow. A write made while
 the crossing is busy waits for the next copy, which starts as soon as the
-previous one has been acknowledged. The longest time from ``cfg_ack`` to the
-shadow is about 250 ns at 50 MHz.
+previous one has been acknowledged. The longest time from the ``clk_cfg`` edge
+that raises ``cfg_ack`` to the shadow is ten ``clk_cfg`` cycles and five
+``clk_trig`` cycles, 205.2 ns at 50 MHz. It is reached by a write that just
+misses a copy.
+
+You may stop ``clk_cfg`` in function mode. The shadow keeps its values and
+events are processed with them. The 400 ns of a write then count only while
+``clk_cfg`` runs.
 
 Resets
 ------
@@ -269,18 +280,23 @@ lengths).
    * - ``rst_trig_n`` rises
      - the event number restarts at 0. ``trk_ready`` rises once the shadow
        has been reloaded from the registers, within 300 ns when ``clk_cfg`` is
-       running and out of reset. A word that you hold offered through the
+       running and out of reset. If ``rst_cfg_n`` is low when ``rst_trig_n``
+       rises, or falls before ``trk_ready`` rises, ``trk_ready`` rises by the
+       later of 300 ns after the rise of ``rst_trig_n`` and 400 ns after the
+       rise of ``rst_cfg_n``. If ``clk_cfg`` is stopped, ``trk_ready`` rises
+       only once it runs again. A word that you hold offered through the
        reset is the first one taken, and it must be the first track of a new
        event.
    * - ``rst_cfg_n`` falls
-     - ``cfg_ack`` is low after the second or third ``clk_cfg`` edge. The
-       registers take their reset values. Events already dispatched keep
-       their configuration.
+     - ``cfg_ack`` is low after the second or third ``clk_cfg`` edge, and
+       ``cfg_rdata`` is zero one edge later. The registers take their reset
+       values. Events already dispatched keep their configuration.
    * - ``rst_cfg_n`` rises
      - a request that you hold high through the reset is served: ``cfg_ack``
-       rises by the fifth ``clk_cfg`` edge after the pin. The reset values
-       reach the shadow within 400 ns and apply to events dispatched after
-       that.
+       rises by the fifth ``clk_cfg`` edge after the pin. A request first
+       sampled by one of the first three ``clk_cfg`` edges after the pin is
+       served in the same way. The reset values reach the shadow within
+       400 ns and apply to events dispatched after that.
 
 An event that was being sent when ``rst_trig_n`` fell is lost whole. You must
 not send its remaining tracks after the reset, because the block would number
