@@ -359,7 +359,9 @@ are registered at the tile's edge.
      - in
      - 1
      - synchronous reset from the spine, one cycle later for each column
-       further east
+       further east. The tile leaves reset one cycle after its pin, so its
+       first word or pop comes in the second cycle with ``rst_n`` high or
+       later.
    * - ``dist_valid``, ``dist_kind``, ``dist_index``, ``dist_data``
      - in
      - 1, 2, 5, 64
@@ -375,7 +377,8 @@ are registered at the tile's edge.
    * - ``coll_done``
      - out
      - 1
-     - registered, high once every pair of the event is in the keeper
+     - registered, high from a reset until configuration word 0 lowers it,
+       then high again once every pair of the event is in the keeper
    * - ``coll_valid``, ``coll_data``
      - out
      - 1, 64
@@ -392,20 +395,46 @@ The top drives the pins in this order for each event:
    raised ``coll_done`` for the previous event
 #. the positive tracks, one a cycle, with ``dist_sel`` high at one tile only
    (tile p / 3 for track p), starting two cycles after word 1
-#. the negative tracks, one every 12 / E cycles, the first in the cycle after
-   the last positive track at the earliest, and never before the merge has
-   made 16 of its 64 pops of the previous event
+#. the negative tracks, the first in the cycle after the last positive track
+   at the earliest and, during a merge, no earlier than given below
 #. the end word in the cycle after the last negative track
 
-While the next event's words arrive, the merge pops each tile eight times on
-consecutive cycles, tiles 0 to 7 in turn. When ``coll_pop`` is high at the
-tile pins in cycle c, ``coll_valid`` and ``coll_data`` answer at the pins in
-cycle c + 4 exactly, with ``coll_valid`` high for one cycle if the keeper held
-an entry. The top ORs the answers of a column and spaces its pops so that they
-never meet. Because the negative broadcast starts before the last pops, a tile
-must keep every result of the new event out of its keeper until the last of its
-eight pops has been made. The engine's latency guarantees this, and the tile
-asserts it.
+While ``dist_valid`` is low the other distribution pins are ignored, as are
+``dist_index`` and ``dist_data`` of the end word. ``dist_sel`` is high only
+with a positive track for this tile. The top sends the negative tracks of an
+event 12 / E cycles apart, and the tile also accepts them further apart by any
+number of cycles.
+
+When ``coll_pop`` is high at the tile pins in cycle c, ``coll_valid`` and
+``coll_data`` answer at the pins in cycle c + 4 exactly, with ``coll_valid``
+high for one cycle if the keeper held an entry. The top ORs the answers of a
+column and spaces its pops so that they never meet.
+
+A merge pops each tile eight times on consecutive cycles, tiles 0 to 7 in turn,
+and delays the pops of the nearer columns so that every answer returns to it
+after the same time. Let M be the cycle of a merge's first pop at tile 0. These
+figures hold at the tile pins, for tile k in column c = k mod 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - first pop at tile k
+     - at least 8k + 11 cycles after ``coll_done`` of tile k rises
+   * - pops of tile k
+     - M + 8k - c to M + 8k + 7 - c
+   * - first negative track of the next event at column c
+     - M + 12 + c at the earliest
+   * - first pop of the next merge at tile 0
+     - M + 81 at the earliest
+
+The negative broadcast therefore starts up to 45 cycles before the last pop of
+tile 7, and a tile must keep every result of the new event out of its keeper
+until the last of its eight pops has been made. The engine's latency
+guarantees this, because the first result reaches the keeper at least 93
+cycles after the first negative track at the tile pins, and the tile asserts
+it.
 
 Scan
 ----
