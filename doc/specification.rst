@@ -472,9 +472,9 @@ the word with ``trk_last``. The block has eight slots. A slot holds one event's
 tracks and, later, its result packet in ``u_sram_res`` at
 ``{slot[2:0], word[3:0]}``. A slot is taken by the first word of an event and
 is freed only when ``dtf_result_out`` has read the last word of that slot's
-result packet. ``trk_ready`` is low while no slot is free, so a stalled output
-link stops the input after eight events and never lets a new event overwrite
-an unread result. ``trk_ready`` is also low while a held word cannot be written
+result packet. An event takes slot (event number mod 8). ``trk_ready`` is low
+while no slot is free, so a stalled output link stops the input after eight
+events and never lets a new event overwrite an unread result. ``trk_ready`` is also low while a held word cannot be written
 because dispatch reads the same SRAM, since dispatch reads win.
 
 Dispatch
@@ -1522,32 +1522,34 @@ it starts, well before the next event is done.
      - 3.7%
    * - 2
      - 6
-     - about 99
-     - about 274
-     - about 37%
+     - 101
+     - 276
+     - 36.1%
    * - 3
      - 4
-     - about 97
-     - about 226
-     - about 48%
+     - 97 or 98
+     - 226 or 227
+     - 47.5%
 
-At one engine D was measured with the tile's RTL, and the testbench's workload
-run measures 416 cycles an event. D at two and three engines is estimated: the
-three pairs of the last negative track enter the engines about 4 and 6 cycles
-sooner than at one engine. The margin at the chosen ``N_ENGINES`` = 1 is over
+The testbench's workload run measures the period over back-to-back full
+events: 416 cycles an event at one engine, and 276 at two engines in
+``make bench-engines`` (verification document, Runs beside the sign-off
+list). At three engines the period is 226 or 227 cycles with the phase of the
+tiles' four-cycle count, 226.7 on average, which the run prints as 227, and
+the margin is given for 227. The margin at the chosen ``N_ENGINES`` = 1 is over
 the 3% that the plan asks for, so the merge keeps one keeper. A second keeper
 would not help in any case, because the pops overlap the next event's
 broadcast.
 
 When an event's three positive tracks all go to tile 0 and every pair with
-its n negative tracks passes, with no input gaps and ``res_ready`` high, the
-RTL at ``N_ENGINES`` = 1 gives its result header at the pins exactly
-205 + 12 (n - 1) + p + w cycles after its last track, and the testbench's
-drain run checks this for every event. Here p is the number of kept pairs (3n,
-at most 8), and w is the last pair's wait for engine 0 in the tile's free
-four-cycle count, (r - c) mod 4, where c is the ``clk_trig`` edge that takes
-the last track and r the first edge at which ``rst_trig_n`` is seen high after
-its last assertion.
+its n negative tracks passes, with the block otherwise idle, no input gaps and
+``res_ready`` high, the RTL at ``N_ENGINES`` = 1 has its result header taken
+at the pins on the edge 205 + 12 (n - 1) + p + w edges after edge c, the
+``clk_trig`` edge that takes the last track. The testbench's drain run checks
+this for every event. Here p is the number of kept pairs (3n, at most 8), and
+w is the last pair's wait for engine 0 in the tile's free four-cycle count,
+(r - c) mod 4, with r the first ``clk_trig`` edge that samples ``rst_trig_n``
+high after its last assertion.
 
 Reset lengths
 -------------
