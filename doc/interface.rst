@@ -131,8 +131,8 @@ A word is transferred on a rising edge of ``clk_trig`` where ``res_valid`` and
 ``res_valid``, ``res_last`` and ``res_data`` hold, except in a ``clk_trig``
 reset. Each event gives one packet (header, then its pairs in descending key
 order), with ``res_last`` on the final word and on the header when no pair is
-kept. Packets leave in the order in which their first track
-words arrived and are never interleaved. You may hold ``res_ready`` low for any
+kept. Packets leave in the order in which their first track words arrived and
+are never interleaved. You may hold ``res_ready`` low for any
 time, and no word is lost or repeated. ``res_data`` and ``res_last`` are defined
 only while ``res_valid`` is high.
 

@@ -474,8 +474,9 @@ tracks and, later, its result packet in ``u_sram_res`` at
 is freed only when ``dtf_result_out`` has read the last word of that slot's
 result packet. An event takes slot (event number mod 8). ``trk_ready`` is low
 while no slot is free, so a stalled output link stops the input after eight
-events and never lets a new event overwrite an unread result. ``trk_ready`` is also low while a held word cannot be written
-because dispatch reads the same SRAM, since dispatch reads win.
+events and never lets a new event overwrite an unread result. ``trk_ready`` is
+also low while a held word cannot be written because dispatch reads the same
+SRAM, since dispatch reads win.
 
 Dispatch
 ~~~~~~~~
