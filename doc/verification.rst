@@ -304,8 +304,10 @@ Mutants
 
 ``signoff run signoff/dtf_top.toml --only mutants`` passes its bars (both
 items) on the RTL with the read-ahead dispatch (the commit that brought 416
-cycles an event) and the bench of commit 72e9fa8, in 1,040 s at four threads.
-These mutants of that draw survive:
+cycles an event) and the bench of commit 72e9fa8, in 1,040 s at four threads,
+and again on the RTL of commit 524948e with the bench of commit 00eaa95, in
+885 s at three threads, with the same survivors. These mutants of that draw
+survive:
 
 .. list-table::
    :header-rows: 1
