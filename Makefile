@@ -10,7 +10,7 @@
 #                        bench-reload bench-engines
 #
 # Variables: THREADS (default 4), TILE_BUILD, TOP_BUILD, TILE_SDC, TOP_SDC.
-# N_ENGINES is the RTL's own default: a hardened tile takes no parameter override.
+# N_ENGINES is set in rtl/dtf_config.v, since a hardened tile takes no parameter override.
 
 THREADS ?= 4
 YOSYS ?= yosys
@@ -55,7 +55,7 @@ endef
 
 TILE_BUILD ?= build/dtf_tile
 TILE_SDC ?= constraints/dtf_tile_flow.sdc
-TILE_RTL := $(addprefix rtl/,dtf_tile.v dtf_tile_ctrl.v dtf_pair_former.v dtf_engine.v \
+TILE_RTL := $(addprefix rtl/,dtf_config.v dtf_tile.v dtf_tile_ctrl.v dtf_pair_former.v dtf_engine.v \
   dtf_seed.v dtf_iter_ring.v dtf_finish.v dtf_pair_rom.v dtf_recip_rom.v dtf_sec_rom.v \
   dtf_window.v dtf_keeper.v dtf_clock_gate.v)
 TILE_ENV = LEVEL=dtf_tile BUILD=$(TILE_BUILD) THREADS=$(THREADS) \
@@ -159,7 +159,7 @@ clean-tile:
 
 TOP_BUILD ?= build/dtf_top
 TOP_SDC ?= constraints/dtf_top_flow.sdc
-TOP_RTL := $(addprefix rtl/,dtf_top.v dtf_track_in.v dtf_dispatch.v dtf_spine_stage.v dtf_merge.v \
+TOP_RTL := $(addprefix rtl/,dtf_config.v dtf_top.v dtf_track_in.v dtf_dispatch.v dtf_spine_stage.v dtf_merge.v \
   dtf_keeper.v dtf_result_out.v dtf_cfg_port.v dtf_cfg_sync.v dtf_sram_256x64.v dtf_sram_128x64.v \
   dtf_clock_gate.v dtf_sync2.v dtf_reset_sync.v)
 TOP_ENV = LEVEL=dtf_top BUILD=$(TOP_BUILD) THREADS=$(THREADS) \

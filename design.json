@@ -1,6 +1,7 @@
 {
   "top": "dtf_top",
   "files": [
+    "rtl/dtf_config.v",
     "rtl/dtf_top.v",
     "rtl/dtf_track_in.v",
     "rtl/dtf_dispatch.v",

@@ -1,6 +1,7 @@
 {
   "top": "dtf_tile",
   "files": [
+    "rtl/dtf_config.v",
     "rtl/dtf_tile.v",
     "rtl/dtf_pair_former.v",
     "rtl/dtf_engine.v",
@@ -41,6 +42,7 @@
       "+test=drain"
     ],
     "files": [
+      "rtl/dtf_config.v",
       "rtl/dtf_top.v",
       "rtl/dtf_track_in.v",
       "rtl/dtf_dispatch.v",

@@ -40,8 +40,12 @@ Levels and units
        output, register port
 
 ``N_ENGINES`` (written E below) is the number of refit engines in a tile, 1 to
-3. It is a parameter of ``dtf_tile`` and of ``dtf_top`` with one value for the
-whole block, chosen from the first synthesis counts (see `Sizes`_).
+3, chosen from the first synthesis counts (see `Sizes`_). It has one value for
+the whole block, set in the package ``dtf_config``. ``dtf_tile`` takes it as
+the default of its parameter, at which the tile is hardened, and ``dtf_top``
+takes it for dispatch and the ID register. ``dtf_top`` has no parameter and
+instantiates its tiles without an override, because a hardened tile cannot
+take one.
 
 Tile units:
 
@@ -1400,8 +1404,8 @@ RTL freeze of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL of release 1.1 was frozen at commit 23ef6ee. Two repairs have changed
-it since, and ``rtl/`` as of commit 524948e is what the layout of release 1.1
-is built from. Neither changes the tile, whose netlist at ``N_ENGINES`` = 1 is
+it since, and ``rtl/`` as of commit COMMIT_ENGINES is what the layout of
+release 1.1 is built from. Neither changes the tile, whose netlist at ``N_ENGINES`` = 1 is
 that of the freeze, or the outline above. A later change reopens the outline,
 the layout and the sign-off.
 
@@ -1411,11 +1415,12 @@ the layout and the sign-off.
    * - Commit
      - Change
      - Reason
-   * - 4a0ed2a
-     - ``dtf_top`` passes ``N_ENGINES`` to its eight tiles.
-     - At ``N_ENGINES`` = 3 the tiles kept one engine each while dispatch and
-       the ID register took three, and the pair FIFO overflowed in the first
-       full event.
+   * - COMMIT_ENGINES
+     - ``N_ENGINES`` is set once, in the package ``dtf_config``, for the tiles
+       and for ``dtf_top``.
+     - With ``dtf_top`` at ``N_ENGINES`` = 3 the tiles kept one engine each
+       while dispatch and the ID register took three, and the pair FIFO
+       overflowed in the first full event.
    * - 524948e
      - After a ``clk_trig`` reset the crossing loads only a snapshot taken
        after the release (`Reset lengths`_).

@@ -260,9 +260,11 @@ ends with ``BENCH PASS`` and no assertion fires.
        (``+error_limit``), so that the run goes on and counts every failing
        placement
    * - ``make bench-engines``
-     - the twelve listed runs and ``test=engines`` with ``dtf_top`` at
-       ``N_ENGINES`` = 3 and then 2, from a copy of the testbench whose
-       ``dut`` instance is given the parameter. ``+engines`` holds the ID to
+     - the twelve listed runs and ``test=engines`` with the block at
+       ``N_ENGINES`` = 3 and then 2, set in a copy of the package
+       ``dtf_config`` (and, in RTL whose ``dtf_top`` has the parameter, in a
+       copy of the testbench whose ``dut`` instance is given it). ``+engines``
+       holds the ID to
        ``0x44544600`` plus that count and the workload's period to
        23 x 12 / E + D + 37 cycles with D from 88 (the engine latency) to 103
        (its value at one engine), that is 217 to 232 cycles at three engines.
@@ -270,12 +272,12 @@ ends with ``BENCH PASS`` and no assertion fires.
 ``test=drain`` is not run at two or three engines, because the specification
 gives the exact drain latency at one engine only. On the RTL of commit
 0286109, in which the crossing could load a snapshot taken during the reset
-and ``dtf_top`` did not pass ``N_ENGINES`` to its tiles, ``make bench-reload``
+and the tiles did not take the ``N_ENGINES`` of ``dtf_top``, ``make bench-reload``
 failed 184 of the 404 placements (every rise up to 18 ns after the fourth
 acknowledge, none from 20 ns), ``test=resets`` failed at its first reload
 placement, and ``make bench-engines`` failed 12 of 13 runs at each count on the
 pair former's ``pair FIFO overflow`` or the track store check. On the RTL of
-commit 524948e every run of both targets passes. ``trk_ready`` then rises 168
+commit COMMIT_ENGINES every run of both targets passes. ``trk_ready`` then rises 168
 to 205 ns after the pin, and the workload takes 227 cycles an event at three
 engines and 276 at two, two cycles inside the range.
 

@@ -1,7 +1,7 @@
 // Refit tile
 
 module dtf_tile #(
-  parameter N_ENGINES = 1
+  parameter N_ENGINES = dtf_config::N_ENGINES
 ) (
   input  wire        clk_trig,
   input  wire        rst_n,

@@ -1,8 +1,6 @@
 // STRUMA-DTF top level
 
-module dtf_top #(
-  parameter N_ENGINES = 1
-) (
+module dtf_top (
   input  wire        clk_trig,
   input  wire        clk_cfg,
   input  wire        rst_trig_n,
@@ -26,6 +24,8 @@ module dtf_top #(
   input  wire [17:0] scan_in,
   output wire [17:0] scan_out
 );
+
+  localparam N_ENGINES = dtf_config::N_ENGINES;
 
   // Resets
   wire        trig_rst_n;
@@ -290,9 +290,7 @@ module dtf_top #(
     end
   endgenerate
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile0 (
+  dtf_tile u_tile0 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[1]),
     .dist_valid (spine_dist_valid[1]),
@@ -309,9 +307,7 @@ module dtf_top #(
     .scan_out   (tile_scan_out[0])
   );
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile1 (
+  dtf_tile u_tile1 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[2]),
     .dist_valid (spine_dist_valid[2]),
@@ -328,9 +324,7 @@ module dtf_top #(
     .scan_out   (tile_scan_out[1])
   );
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile2 (
+  dtf_tile u_tile2 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[3]),
     .dist_valid (spine_dist_valid[3]),
@@ -347,9 +341,7 @@ module dtf_top #(
     .scan_out   (tile_scan_out[2])
   );
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile3 (
+  dtf_tile u_tile3 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[4]),
     .dist_valid (spine_dist_valid[4]),
@@ -366,9 +358,7 @@ module dtf_top #(
     .scan_out   (tile_scan_out[3])
   );
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile4 (
+  dtf_tile u_tile4 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[1]),
     .dist_valid (spine_dist_valid[1]),
@@ -385,9 +375,7 @@ module dtf_top #(
     .scan_out   (tile_scan_out[4])
   );
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile5 (
+  dtf_tile u_tile5 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[2]),
     .dist_valid (spine_dist_valid[2]),
@@ -404,9 +392,7 @@ module dtf_top #(
     .scan_out   (tile_scan_out[5])
   );
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile6 (
+  dtf_tile u_tile6 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[3]),
     .dist_valid (spine_dist_valid[3]),
@@ -423,9 +409,7 @@ module dtf_top #(
     .scan_out   (tile_scan_out[6])
   );
 
-  dtf_tile #(
-    .N_ENGINES (N_ENGINES)
-  ) u_tile7 (
+  dtf_tile u_tile7 (
     .clk_trig   (clk_trig),
     .rst_n      (spine_rst_n[4]),
     .dist_valid (spine_dist_valid[4]),

@@ -14,6 +14,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 RUN_MINUTES = 4
 INSTANCE = "  dtf_top dut ("
+CONFIG_LINE = "  localparam integer N_ENGINES = 1;"
 PROGRESS = re.compile(r"^(phase |reload \d+:|\d+ reload placements|ID reads|FIGURE |\d+ cycles an event|BENCH PASS|BENCH FAIL:|%Error|%Fatal|.*Assertion failed)")
 
 print_lock = threading.Lock()
@@ -49,32 +50,52 @@ def kit_models(out):
     return [corrected, cells]
 
 
-def bench_files(design, out, engines):
-    files = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
+def engine_copies(design, out, engines):
+    sources = [os.path.join(ROOT, path) for path in design["files"]]
+    bench = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
     if engines is None:
-        return files
+        return sources, bench
+    means = 0
 
-    # Give the dut instance of a copy of the testbench the engine count, since the bench itself may not override it
-    source = os.path.join(ROOT, "tb", "dtf_tb.sv")
-    text = open(source).read()
-    if text.count(INSTANCE) != 1:
-        fail(f"{source} does not hold the line '{INSTANCE}' exactly once")
-    copy = os.path.join(out, "dtf_tb.sv")
-    with open(copy, "w") as handle:
-        handle.write(text.replace(INSTANCE, f"  dtf_top #(.N_ENGINES({engines})) dut ("))
-    if f"dtf_top #(.N_ENGINES({engines})) dut (" not in open(copy).read():
-        fail(f"the copy {copy} does not set N_ENGINES")
-    say(f"run_bench: testbench copy {copy} with dtf_top at N_ENGINES = {engines}")
-    return [copy if os.path.realpath(path) == os.path.realpath(source) else path for path in files]
+    # Set the count in a copy of the configuration package, where the RTL has one
+    config = os.path.join(ROOT, "rtl", "dtf_config.v")
+    if config in sources:
+        text = open(config).read()
+        if text.count(CONFIG_LINE) != 1:
+            fail(f"{config} does not hold the line '{CONFIG_LINE.strip()}' exactly once")
+        copy = os.path.join(out, "dtf_config.v")
+        with open(copy, "w") as handle:
+            handle.write(text.replace(CONFIG_LINE, CONFIG_LINE.replace("= 1;", f"= {engines};")))
+        sources = [copy if path == config else path for path in sources]
+        say(f"run_bench: configuration package copy {copy} at N_ENGINES = {engines}")
+        means += 1
+
+    # Give the dut instance of a copy of the testbench the count, where dtf_top has the parameter
+    top = open(os.path.join(ROOT, "rtl", "dtf_top.v")).read()
+    if re.search(r"^\s*parameter\s+N_ENGINES\b", top, re.M):
+        source = os.path.join(ROOT, "tb", "dtf_tb.sv")
+        text = open(source).read()
+        if text.count(INSTANCE) != 1:
+            fail(f"{source} does not hold the line '{INSTANCE}' exactly once")
+        copy = os.path.join(out, "dtf_tb.sv")
+        with open(copy, "w") as handle:
+            handle.write(text.replace(INSTANCE, f"  dtf_top #(.N_ENGINES({engines})) dut ("))
+        if f"dtf_top #(.N_ENGINES({engines})) dut (" not in open(copy).read():
+            fail(f"the copy {copy} does not set N_ENGINES")
+        bench = [copy if os.path.realpath(path) == os.path.realpath(source) else path for path in bench]
+        say(f"run_bench: testbench copy {copy} with dtf_top at N_ENGINES = {engines}")
+        means += 1
+    if means == 0:
+        fail("the RTL has neither a configuration package nor a parameter of dtf_top that sets N_ENGINES")
+    return sources, bench
 
 
 def build(design, out, engines, jobs):
-    sources = [os.path.join(ROOT, path) for path in design["files"]]
     macro_models = [os.path.join(ROOT, macro["model"]) for macro in design.get("macros", []) if macro.get("model")]
-    for path in sources + macro_models:
-        if not os.path.isfile(path):
+    for path in design["files"] + macro_models:
+        if not os.path.isfile(os.path.join(ROOT, path)):
             fail(f"cannot read {path}")
-    bench = bench_files(design, out, engines)
+    sources, bench = engine_copies(design, out, engines)
 
     # Build as the sign-off bench does, with the assertions and random initial values
     argv = ["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps",

@@ -9,7 +9,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/tile_unit}
 cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-tile_files="$root/rtl/dtf_tile.v $root/rtl/dtf_tile_ctrl.v $root/rtl/dtf_pair_former.v
+tile_files="$root/rtl/dtf_config.v $root/rtl/dtf_tile.v $root/rtl/dtf_tile_ctrl.v $root/rtl/dtf_pair_former.v
   $root/rtl/dtf_window.v $root/rtl/dtf_keeper.v $root/rtl/dtf_clock_gate.v"
 engine_files=${ENGINE_FILES:-"$root/rtl/dtf_engine.v $root/rtl/dtf_seed.v $root/rtl/dtf_iter_ring.v
   $root/rtl/dtf_finish.v $root/rtl/dtf_pair_rom.v $root/rtl/dtf_recip_rom.v $root/rtl/dtf_sec_rom.v"}
