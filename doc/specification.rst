@@ -1404,7 +1404,7 @@ RTL freeze of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL of release 1.1 was frozen at commit 23ef6ee. Two repairs have changed
-it since, and ``rtl/`` as of commit COMMIT_ENGINES is what the layout of
+it since, and ``rtl/`` as of commit d359b84 is what the layout of
 release 1.1 is built from. Neither changes the tile, whose netlist at ``N_ENGINES`` = 1 is
 that of the freeze, or the outline above. A later change reopens the outline,
 the layout and the sign-off.
@@ -1415,7 +1415,7 @@ the layout and the sign-off.
    * - Commit
      - Change
      - Reason
-   * - COMMIT_ENGINES
+   * - d359b84
      - ``N_ENGINES`` is set once, in the package ``dtf_config``, for the tiles
        and for ``dtf_top``.
      - With ``dtf_top`` at ``N_ENGINES`` = 3 the tiles kept one engine each

@@ -277,7 +277,7 @@ failed 184 of the 404 placements (every rise up to 18 ns after the fourth
 acknowledge, none from 20 ns), ``test=resets`` failed at its first reload
 placement, and ``make bench-engines`` failed 12 of 13 runs at each count on the
 pair former's ``pair FIFO overflow`` or the track store check. On the RTL of
-commit COMMIT_ENGINES every run of both targets passes. ``trk_ready`` then rises 168
+commit d359b84 every run of both targets passes. ``trk_ready`` then rises 168
 to 205 ns after the pin, and the workload takes 227 cycles an event at three
 engines and 276 at two, two cycles inside the range.
 
