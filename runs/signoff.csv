@@ -21,16 +21,16 @@ dtf_top,bench_idle_end_ns,5334.7
 dtf_top,bench_idle_start_ns,3537.6
 dtf_top,bench_quarter_end_ns,2776.3
 dtf_top,bench_quarter_start_ns,979.2
-dtf_top,cell_area_um2,2306.16
+dtf_top,cell_area_um2,2301.42
 dtf_top,core_area_um2,131475
 dtf_top,die_area_um2,135034
-dtf_top,excepted_endpoints,554
+dtf_top,excepted_endpoints,558
 dtf_top,exceptions,20
-dtf_top,hold_slack_ns,0.007666
+dtf_top,hold_slack_ns,0.010404
 dtf_top,max_delays_ns,1.0395
 dtf_top,period_ns,1.0395
-dtf_top,power_mw,165.556
-dtf_top,setup_slack_ns,0.018935
-dtf_top,synth_cells,10722
-dtf_top,timed_endpoints,14919
-dtf_top,wire_length_um,226339
+dtf_top,power_mw,165.629
+dtf_top,setup_slack_ns,0.009162
+dtf_top,synth_cells,10632
+dtf_top,timed_endpoints,14946
+dtf_top,wire_length_um,229014
