@@ -15,12 +15,12 @@ run record of r21; they differ by a few picoseconds and about 0.1 mW. What
 remains for you to allow for is listed under `Open items`_, and what the ports
 do is specified in the interface document.
 
-Release 1.1 (run r22) is laid out and reads SIGNOFF PASS at both levels, but it
-is not released while flat timing misses hold at FF by 2.9 ps on three track
-inputs. It keeps the ports, clocks and modes of release 1.0.1 and
-changes the outlines: a top die of 604.746 x 223.290 um (135,034 um2) around
-tiles of 131.922 x 99.360 um (specification, Sizes and outlines), with 55 VDD
-and 55 VSS bumps on the 54 x 45 um array. The tables of this document stay
+Release 1.1 (run r23) is laid out and reads SIGNOFF PASS at both levels, and
+flat timing of both levels holds at every corner, but it is not yet released,
+because its release runs have not been made. It keeps the ports, clocks and
+modes of release 1.0.1 and changes the outlines: a top die of 604.746 x
+223.290 um (135,034 um2) around tiles of 131.922 x 99.360 um (specification,
+Sizes and outlines), with 55 VDD and 55 VSS bumps on the 54 x 45 um array. The tables of this document stay
 those of release 1.0.1 until release 1.1 is released.
 
 Outline and layers

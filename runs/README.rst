@@ -318,6 +318,28 @@ something.
      - 0
      - 10,722 synthesized
      - 135,034 um2 die
+   * - r23
+     - tile, release 1.1 with the repairs, on the Intel machine (8 threads)
+     - d359b84 (flow of commit 0286109)
+     - routed, ECO, fill, GDS, views; whole sign-off
+     - +7.7 at sign-off (every database that of r22)
+     - 0
+     - +13.5 (sign-off, FF)
+     - 0
+     - 0
+     - 53,284 synthesized
+     - 58.1% at the floorplan, 64.4% routed, 13,108 um2 die
+   * - r23
+     - top, release 1.1 with the repairs, on the Intel machine (8 threads)
+     - d359b84 (flow of commit 0286109)
+     - routed, ECO, fill, GDS; whole sign-off and measurements
+     - +9.2 at sign-off (+0.1 after the tree, -32.1 and +0.3 at global route, -3.3 routed, +8.4 after the ECO)
+     - 0
+     - +10.4 (sign-off, FF); flat +10.4 at FF
+     - 0
+     - 0
+     - 10,632 synthesized
+     - 135,034 um2 die
 
 Records:
 
@@ -335,6 +357,7 @@ Records:
 - `r20, where the tile's cells go <r20_tile_area.rst>`_
 - `r21, release 1.0.1 from two clean rebuilds <r21_repeatable_release.rst>`_
 - `r22, release 1.1 laid out and signed off <r22_release_1_1.rst>`_
+- `r23, release 1.1 with the crossing and engine-count repairs <r23_release_1_1_repairs.rst>`_
 
 Run r7 repeats r5 against the views of run r6's tile, with the tile's SS, TT and FF
 views each written in a session of its own; it decided nothing new.

@@ -9,50 +9,54 @@ is built as two levels: the refit tile `dtf_tile`, hardened once and placed eigh
 times, and the top `dtf_top` with three SRAMs, the event control, the merge and the
 ports.
 
-![Routed top of release 1.1 with its eight tiles and three SRAMs (run r22)](runs/top_route_r22.png)
+![Routed top of release 1.1 with its eight tiles and three SRAMs (run r23)](runs/top_route_r23.png)
 
-Release 1.1 (RTL frozen at commit 23ef6ee, outlines of commit 4ace90f, flow
-and records of commit 2ec86f4) reads **SIGNOFF PASS** at both levels. Run r22
-built it with `make -j 3 signoff THREADS=8` from a clean checkout
-(`runs/r22_release_1_1.rst`):
+Release 1.1 reads **SIGNOFF PASS** at both levels and passes `make measure`
+(28 of 28) in run r23 (`runs/r23_release_1_1_repairs.rst`). Its RTL is the
+freeze of commit 23ef6ee with two repairs (commits 524948e and d359b84,
+specification, RTL freeze of release 1.1), its flow that of commit 0286109,
+and its records those of commit 255faa4. Run r23 built both levels with
+`make -j 3 signoff THREADS=8` from a clean checkout of commit f8f6eee, and the
+top's sign-off ran again from a clean checkout of commit 255faa4 after its
+figures were recorded:
 
 - `dtf_tile`: SIGNOFF PASS, 28 passed, record 17 of 17. Setup +7.7 ps at SS,
   hold +13.5 ps at FF, 53,284 synthesized cells, die 13,108 um2, static drop
-  0.30% (VDD) and 0.27% (VSS), DRC clean. Release run with the lock compared:
-  SIGNOFF PASS, 29 passed.
-- `dtf_top`: SIGNOFF PASS, 29 passed, record 22 of 22. Setup +18.9 ps at SS,
-  hold +7.7 ps at FF, die 135,034 um2, static drop 0.69% (VDD, `u_tile7`) and
-  0.87% (VSS, `u_sram_res`), DRC clean. Release run with the lock compared:
-  SIGNOFF PASS, 30 passed, record 22 of 22.
+  0.30% (VDD) and 0.27% (VSS), DRC clean. Every database of the tile is that
+  of run r22, byte for byte, on another machine.
+- `dtf_top`: SIGNOFF PASS, 29 passed, record 22 of 22. Setup +9.2 ps at SS
+  (`res_ready` into `u_result_out`), hold +10.4 ps at FF, die 135,034 um2,
+  static drop 0.69% (VDD, `u_tile7`) and 0.87% (VSS, `u_sram_res`), DRC clean.
+- `make measure`: flat timing of both netlists holds at every corner, hold at
+  FF +10.4 ps included (-2.9 ps in r22, before the track inputs' hold budget
+  was padded in commit 0286109).
 
-`make measure` in the same run passed 27 of 28: flat timing of both netlists
-misses hold at FF by 2.9 ps on `trk_data[9]`, `trk_data[2]` and
-`trk_data[7]` into `u_track_in/head_data` (the top's own sign-off reads
-+7.7 ps on the same path, because its port budgets start from a mean clock
-arrival 10.7 ps later than the flat run's). Release 1.1 is therefore not yet released, and
-**release 1.0.1** (commit 40ce03e with the records of 8846a12 and 4c6620a, run
-r21) remains the released design. Verdict excerpts with the three worst setup
-paths at SS and the worst hold path at FF of each level are in
-`runs/signoff/*_r22.txt`, the measurements in `runs/measure_r22.txt` and the
-fingerprint in `runs/fingerprint_r22.txt`. `signoff/pending` holds one row of
-the project's own, the tile's cell estimate (below).
+The release runs (`signoff run --release` with the lock) and `make handoff`
+have not been run on r23, and the integration document's tables are those of
+release 1.0.1. **Release 1.0.1** (commit 40ce03e with the records of 8846a12
+and 4c6620a, run r21) therefore remains the released design. Verdict excerpts
+with the three worst setup paths at SS and the worst hold path at FF of each
+level are in `runs/signoff/*_r23.txt`, the measurements in
+`runs/measure_r23.txt` and the fingerprint in `runs/fingerprint_r23.txt`.
+`signoff/pending` holds one row of the project's own, the tile's cell estimate
+(below).
 
 ## Targets and results
 
-Release 1.1 figures are from run r22 (commit 2ec86f4), release 1.0.1 figures
-from run r21 (commit 40ce03e, build A).
+Release 1.1 figures are from run r23 (commits f8f6eee and 255faa4), release
+1.0.1 figures from run r21 (commit 40ce03e, build A).
 
-| Target | Specification | Release 1.1 (r22) | Release 1.0.1 (r21) | Source |
+| Target | Specification | Release 1.1 (r23) | Release 1.0.1 (r21) | Source |
 |---|---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.0395 ns, slack >= 0 | tile +7.7 ps; top +18.9 ps | tile +2.5 ps; top +17.5 ps | sign-off |
-| Hold at SS, TT and FF | slack >= 0 | tile +13.5 ps; top +7.7 ps (FF) | tile +14.0 ps; top +10.4 ps (FF) | sign-off |
+| Clock, setup at SS with 5% OCV | 1.0395 ns, slack >= 0 | tile +7.7 ps; top +9.2 ps | tile +2.5 ps; top +17.5 ps | sign-off |
+| Hold at SS, TT and FF | slack >= 0 | tile +13.5 ps; top +10.4 ps (FF) | tile +14.0 ps; top +10.4 ps (FF) | sign-off |
 | Throughput at full load | at most 432 cycles an event | 416 cycles | 416 cycles | testbench `test=workload` |
 | Cells, tile | about 26,000 (limit 52,000) | 53,284 synthesized (open, `signoff/pending`) | 56,781 synthesized | sign-off size |
-| Cells, top's own logic | about 16,000 (limit 32,000) | 10,722 synthesized | 10,722 synthesized | sign-off size |
-| Idle and quarter-load power | at most 15% and 40% of full load | idle 2.6%, quarter 29.1% of 161.6 mW | idle 2.1%, quarter 28.6% of 186.9 mW | `make measure` |
+| Cells, top's own logic | about 16,000 (limit 32,000) | 10,632 synthesized | 10,722 synthesized | sign-off size |
+| Idle and quarter-load power | at most 15% and 40% of full load | idle 2.6%, quarter 29.2% of 161.7 mW | idle 2.1%, quarter 28.6% of 186.9 mW | `make measure` |
 | Gated flip-flops | at least 92% | tile 99.7%, block 99.5% | tile 99.8%, block 99.6% | `make measure` |
-| Insertion delay and skew, flat | at most 595 ps and 100 ps | 547.3 and 62.4 ps at SS, 445.6 and 62.6 at TT, 389.3 and 65.0 at FF | 554.1 and 54.5 ps at SS | `make measure` |
-| Flat timing, both netlists | slack >= 0 | setup +7.7, +177.0, +251.6 ps; hold +23.2, +14.1 ps at SS and TT, **-2.9 ps at FF (miss)** | setup +2.5 ps, hold +10.4 ps at FF | `make measure` |
+| Insertion delay and skew, flat | at most 595 ps and 100 ps | 560.0 and 60.7 ps at SS, 440.1 and 44.5 at TT, 375.7 and 40.3 at FF | 554.1 and 54.5 ps at SS | `make measure` |
+| Flat timing, both netlists | slack >= 0 | setup +6.9, +170.9, +256.7 ps; hold +21.5, +15.6, +10.4 ps at SS, TT and FF | setup +2.5 ps, hold +10.4 ps at FF | `make measure` |
 | SLVT cells | at most 25% | tile 2.0%, block 2.0% | 1.7% | `make measure` |
 | Utilization of the tile | about 58% placed | 58.1% at the floorplan, 64.4% routed without fill | 57.7% and 64.5% | floorplan check; `make measure` |
 | Scan shift through every chain | 18 chains | 18 of 18 | 18 of 18 | `make measure` |
@@ -63,15 +67,15 @@ from run r21 (commit 40ce03e, build A).
 
 ### Power by workload
 
-Standard-cell power of both levels at TT from the final netlists of r22 with
+Standard-cell power of both levels at TT from the final netlists of r23 with
 their SPEF, activity from the testbench's SAIF (every cell pin annotated), SRAMs
-at the specification's fixed figures (`make measure`, run r22):
+at the specification's fixed figures (`make measure`, run r23):
 
 | Workload | One tile (mW) | Eight tiles (mW) | Top's own cells (mW) | Standard cells (mW) | SRAMs (mW) | Share of full load |
 |---|---|---|---|---|---|---|
-| Idle | 0.296 | 2.367 | 1.786 | 4.154 | 11.0 | 2.6% (limit 15%) |
-| Quarter load | 5.534 | 44.272 | 2.821 | 47.093 | 11.0 | 29.1% (limit 40%) |
-| Full load | 19.769 | 158.156 | 3.459 | 161.615 | 11.0 | 100% |
+| Idle | 0.296 | 2.367 | 1.852 | 4.220 | 11.0 | 2.6% (limit 15%) |
+| Quarter load | 5.534 | 44.272 | 2.892 | 47.164 | 11.0 | 29.2% (limit 40%) |
+| Full load | 19.770 | 158.157 | 3.531 | 161.688 | 11.0 | 100% |
 
 Full load is 13.5% below release 1.0.1 (186.9 mW), mostly from the 1,642 fewer
 flip-flops of each tile.
@@ -79,36 +83,39 @@ flip-flops of each tile.
 ## What is closed and what is open
 
 Closed: the specification, reference model and testbench (twelve runs at the
-top, four for the tile, locked); the RTL of release 1.1 with its unit benches
-and their bad inputs; constraints by level and mode; scan insertion and
+top and four for the tile in the sign-off, and the reload sweep and the runs at
+two and three engines beside it); the RTL of release 1.1 with its unit benches
+and their bad inputs, including the repairs of the crossing's reload after a
+`clk_trig` reset and of the engine count at the top, each with a test that
+failed before it; constraints by level and mode; scan insertion and
 stitching; both levels placed, clock trees of the flow's own design, routed,
 repaired by the scripted ECO stage on the routed database, filled and streamed
 to GDS by `make`, on the outlines of release 1.1; a flow whose databases repeat
-from one run to the next (run r21, and in r22 the top's rebuild wrote the same
-routed database as the first build); the sign-off of both levels of release 1.1
-(SIGNOFF PASS from a clean checkout, record compared, and in the release runs
-with the lock compared); views of both levels by `make handoff` on r22's
-databases, each read back by the tool that consumes it (34 of 34); the
-project's own
-measurements, each seen to fail on a bad input (`make check-bad`,
-`make check-bad-measure`, `make check-bad-handoff`).
+from one run to the next and, for the tile, from one machine to another (runs
+r21 to r23); the sign-off of both levels of release 1.1 from a clean checkout
+with `make measure` passing (run r23); the project's own measurements, each
+seen to fail on a bad input (`make check-bad`, `make check-bad-measure`,
+`make check-bad-handoff`).
 
 Open:
 
-- Flat hold at FF misses by 2.9 ps on three `trk_data` inputs into
-  `u_track_in/head_data` (`make measure`, r22). With the top's ECO setup margin
-  at 5 ps the same paths read +0.5 ps, so the margin raised to 15 ps for setup
-  cost them 3.4 ps. The commit after cf90727 pads hold on the track inputs in
-  the implementation constraints (15 ps below the budget); a trial build of
-  the top with it read flat hold +11.1 ps at FF and ECO setup +18.5 ps, but
-  its sign-off, measurements and record have not been run, so the tip of the
-  repository is not the signed-off layout of r22 (commit cf90727 and the flow
-  of 2ec86f4 are).
+- Release 1.1 is not yet released: the release runs with the lock, `make
+  handoff` and the integration document's tables have not been done for r23.
+  Views by `make handoff` were read back for r22's databases (34 of 34), whose
+  tile is r23's.
 - The tile's 26,000-cell estimate, in `signoff/pending` (Release 1.1, below).
-- The repeat on another machine is shown for release 1.0.1 only by the cause
-  removed in r19; r22 ran on the same AMD machine as r21.
+- The top's databases have been built on one machine only since the RTL
+  repairs; the tile's repeat those of r22 from the AMD machine on the Intel
+  machine of r23.
 - The SRAM views are typical only, so SRAM timing at SS and FF, their power
   and their share of the drop are estimates (integration notes, Estimates).
+- A probe simulation disagrees with two statements of the specification,
+  which stand unchanged. Track input and slots says that a stalled output
+  link stops the input after eight events, but a slot is freed once its packet
+  has been read into the four-word output FIFO, and with two-word packets
+  nine events were taken while `res_ready` was low. Event timeline says that
+  the last of the merge's 64 pops reaches the farthest tile about 72 cycles
+  after the first, where the tile pins see 60.
 - Weaknesses of the tests are listed in the verification document (Known
   weaknesses).
 
@@ -124,7 +131,7 @@ R13 to R19) and written as RTL: a track store in the pair former, so that the
 pair FIFO, seed and ring carry a 7-bit pair tag instead of both tracks, and
 pair tables that give sine and cosine of one angle from one table, with the
 seed reading the finish's table. The tile synthesizes to 53,284 cells and
-5,897 flip-flops (56,781 and 7,539 in release 1.0), the locked testbench passes
+5,897 flip-flops (56,781 and 7,539 in release 1.0), the testbench passes
 at both levels, and the tile's mutants stay at 90% and 70% of control.
 
 The RTL is frozen at commit 23ef6ee. Commit 4ace90f sets the outlines that the
@@ -134,8 +141,19 @@ specification derives from it (Sizes and outlines): a tile die of
 locked ceilings, with the feed points of the smaller die (commit b50a29c).
 The tile's RTL comparison lists the ring's flattened pass-count register under
 `[[retimed]]` (commit 4062f52), and the top's ECO repairs setup to 15 ps
-(commit a2cfcec). The figures were recorded from r22 (commits 166e1d8 and
-2ec86f4).
+(commit a2cfcec).
+
+Two repairs changed the RTL after the freeze (specification, RTL freeze of
+release 1.1). After a `clk_trig` reset the configuration crossing loads only a
+snapshot taken after the release (commit 524948e), so a write that lands
+during the reset reaches the first events. `N_ENGINES` is set once, in the
+package `dtf_config`, for the tiles and for `dtf_top` (commit d359b84), so the
+top can no longer be elaborated at an engine count that its hardened tiles do
+not have. Neither changes the tile's netlist or the outlines. The top's
+implementation constraints also pad hold on the track inputs by 15 ps (commit
+0286109). Run r23 laid both levels out again from scratch, so no ECO or metal
+change of r22's layout was made, and the figures were recorded from r23
+(commit 255faa4).
 
 The specification's estimate of 26,000 cells for the tile stays open in
 `signoff/pending`: after three attempts (run r20's mapping trials, the track
