@@ -25,7 +25,7 @@ figures were recorded:
   0.30% (VDD) and 0.27% (VSS), DRC clean. Every database of the tile is that
   of run r22, byte for byte, on another machine.
 - `dtf_top`: SIGNOFF PASS, 29 passed, record 22 of 22. Setup +9.2 ps at SS
-  (`res_ready` into `u_result_out`), hold +10.4 ps at FF, die 135,034 um2,
+  (`res_ready` into the clock gates of `u_result_out`), hold +10.4 ps at FF, die 135,034 um2,
   static drop 0.69% (VDD, `u_tile7`) and 0.87% (VSS, `u_sram_res`), DRC clean.
 - `make measure`: flat timing of both netlists holds at every corner, hold at
   FF +10.4 ps included (-2.9 ps in r22, before the track inputs' hold budget
