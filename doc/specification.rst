@@ -478,7 +478,8 @@ tracks and, later, its result packet in ``u_sram_res`` at
 is freed only when ``dtf_result_out`` has read the last word of that slot's
 result packet. An event takes slot (event number mod 8). ``trk_ready`` is low
 while no slot is free, so a stalled output link stops the input after eight
-events and never lets a new event overwrite an unread result. ``trk_ready`` is
+events besides those whose packets the four-word output FIFO has taken, and
+never lets a new event overwrite an unread result. ``trk_ready`` is
 also low while a held word cannot be written because dispatch reads the same
 SRAM, since dispatch reads win.
 
@@ -1476,7 +1477,7 @@ event's configuration and positive words go out when every tile has raised
 the SRAM reads. Its negatives may start while the merge is still popping,
 because no result of the new event can reach a keeper before about 93 cycles
 after its first negative, while the last of the merge's 64 pops reaches the
-farthest tile about 72 cycles after the first. The merge therefore reports its
+farthest tile 60 cycles after the first. The merge therefore reports its
 pops as done after 16 of them, and each tile asserts that no result enters its
 keeper while the merge still owes it pops.
 

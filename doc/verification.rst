@@ -399,7 +399,7 @@ only after every tile has raised ``coll_done``, so no result of that event is
 still on its way. The next event's negatives start after the merge's 16th pop,
 and no result of the new event reaches a keeper before about 93 cycles after
 the first negative, while the last of the 64 pops reaches the farthest tile
-about 72 cycles after the first (specification, Event timeline). The interface
+60 cycles after the first (specification, Event timeline). The interface
 states this as the tile's duty (Tile ports), and ``keeper_emptied_first``
 checks it in every run. A bench that popped a tile during an event would break
 the interface. The merge never inserts into its own keeper and pops it in one

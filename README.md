@@ -109,13 +109,6 @@ Open:
   machine of r23.
 - The SRAM views are typical only, so SRAM timing at SS and FF, their power
   and their share of the drop are estimates (integration notes, Estimates).
-- A probe simulation disagrees with two statements of the specification,
-  which stand unchanged. Track input and slots says that a stalled output
-  link stops the input after eight events, but a slot is freed once its packet
-  has been read into the four-word output FIFO, and with two-word packets
-  nine events were taken while `res_ready` was low. Event timeline says that
-  the last of the merge's 64 pops reaches the farthest tile about 72 cycles
-  after the first, where the tile pins see 60.
 - Weaknesses of the tests are listed in the verification document (Known
   weaknesses).
 
