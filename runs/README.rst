@@ -321,7 +321,7 @@ something.
    * - r23
      - tile, release 1.1 with the repairs, on the Intel machine (8 threads)
      - d359b84 (flow of commit 0286109)
-     - routed, ECO, fill, GDS, views; whole sign-off
+     - routed, ECO, fill, GDS, views; whole sign-off, release run and hand-off views
      - +7.7 at sign-off (every database that of r22)
      - 0
      - +13.5 (sign-off, FF)
@@ -332,7 +332,7 @@ something.
    * - r23
      - top, release 1.1 with the repairs, on the Intel machine (8 threads)
      - d359b84 (flow of commit 0286109)
-     - routed, ECO, fill, GDS; whole sign-off and measurements
+     - routed, ECO, fill, GDS; whole sign-off, measurements, release run and hand-off views
      - +9.2 at sign-off (+0.1 after the tree, -32.1 and +0.3 at global route, -3.3 routed, +8.4 after the ECO)
      - 0
      - +10.4 (sign-off, FF); flat +10.4 at FF

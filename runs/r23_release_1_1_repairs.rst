@@ -169,10 +169,39 @@ flat insertion 560.0 ps and skew 60.7 ps at SS, gated flip-flops 99.7% in the
 tile and 99.5% in the block, SLVT 2.0%, idle 2.6% and quarter load 29.2% of
 161.7 mW, 18 of 18 chains shift, routed tile utilization 64.4% without fill.
 
+Release runs and views
+----------------------
+
+``signoff run --release -j 8`` ran on r23's databases from a clean checkout of
+commit f24752f with the lock beside it, the tile first (835 s) and then the top
+(2,534 s, most of it in the drop analysis and DRC). Both read SIGNOFF PASS
+with the lock compared and the release bars applied
+(``runs/signoff/*_r23_release.txt``):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dtf_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dtf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Beside them, ``make handoff THREADS=4`` in the same checkout, with
+``HANDOFF_*_ODB`` and ``HANDOFF_*_GDS`` naming r23's final databases and GDS,
+wrote every view of both levels and read each one back in 493 s: 34 of 34
+``readback: PASS``, none failed. The function-mode read-back at SS gives the
+sign-off's setup figures (tile +7.7 ps, top +9.2 ps); the top's hold at FF
+reads +9.9 ps on the tile's timing views against the sign-off's flat +10.4 ps.
+``make check-bad-handoff`` on r23's tile views then gave ``readback: FAIL`` on
+each of its eight damaged views. The integration document's tables are
+measured on these views, on the sign-off reports and on ``make measure`` of
+r23.
+
 Not run
 -------
 
-The release runs (``signoff run --release`` with the lock) and ``make
-handoff`` were not run on r23, and the top's databases were built on this
-machine only. The layout picture is ``runs/top_route_r23.png``. The tile's is
-that of r22 (``runs/tile_route_r22.png``), since its GDS is the same.
+The top's databases were built on this machine only. The layout picture is
+``runs/top_route_r23.png``. The tile's is that of r22
+(``runs/tile_route_r22.png``), since its GDS is the same.
