@@ -4,29 +4,24 @@ STRUMA-DTF integration
 You place ``dtf_top`` as one hard macro, once for each event stream, so the
 ASIC holds two. It contains eight instances of the hardened tile ``dtf_tile``
 and three SRAM macros, and runs on ``clk_trig`` at 962 MHz with a register port
-on ``clk_cfg`` at 50 MHz. Release 1.0.1 (run r21) is the one to integrate. It
-holds the RTL of release 1.0 and a flow that rebuilds the same databases from
-one run to the next, and both of its levels are signed off (README, Release
-1.0.1). Release 1.0 (run r18) did not rebuild to its figures on another
-machine and is replaced. The tables below were measured on run r18 and not
-again on r21, except where a table names r21. The r21 figures that differ
-from them (setup, hold, flat clock arrival, power) are in the README and the
-run record of r21; they differ by a few picoseconds and about 0.1 mW. What
-remains for you to allow for is listed under `Open items`_, and what the ports
-do is specified in the interface document.
+on ``clk_cfg`` at 50 MHz. Release 1.1 is the one to integrate: the RTL of
+commit d359b84, laid out in run r23, with the release sign-off of both levels
+and the views of ``make handoff`` from a clean checkout of commit f24752f
+(README, Release 1.1). Every table below was measured on run r23. What remains
+for you to allow for is listed under `Open items`_, and what the ports do is
+specified in the interface document.
 
-Release 1.1 (run r23) is laid out and reads SIGNOFF PASS at both levels, and
-flat timing of both levels holds at every corner, but it is not yet released,
-because its release runs have not been made. It keeps the ports, clocks and
-modes of release 1.0.1 and changes the outlines: a top die of 604.746 x
-223.290 um (135,034 um2) around tiles of 131.922 x 99.360 um (specification,
-Sizes and outlines), with 55 VDD and 55 VSS bumps on the 54 x 45 um array. The tables of this document stay
-those of release 1.0.1 until release 1.1 is released.
+Release 1.0.1 (run r21), released before it, has a defect in its
+configuration crossing: after a ``clk_trig`` reset it can load, as the reload,
+a transfer whose snapshot was taken during the reset, so that ``trk_ready``
+rises with a configuration that lacks the last register write and the first
+events are processed with it. Release 1.1 repairs it (specification, Reset
+lengths), with the same ports, clocks, modes and port budgets.
 
 Outline and layers
 ------------------
 
-Both outlines are fixed in the floorplan stage of their level, and run r18
+Both outlines are fixed in the floorplan stage of their level, and run r23
 built both levels on them. Each core is a whole number of
 sites (0.054 um) and rows (0.27 um), with a margin of the same width on every
 side.
@@ -41,15 +36,15 @@ side.
      - Margin (um)
      - Routing and supply layers
    * - ``dtf_top``
-     - 631.530 x 233.550
-     - 147,494
-     - 11,615 x 849
+     - 604.746 x 223.290
+     - 135,034
+     - 11,119 x 811
      - 2.16
      - M1 to M7
    * - ``dtf_tile``
-     - 138.618 x 104.490
-     - 14,484
-     - 2,527 x 379
+     - 131.922 x 99.360
+     - 13,108
+     - 2,403 x 360
      - 1.08
      - M1 to M5
 
@@ -65,8 +60,8 @@ Pins
 ----
 
 Every signal pin of the top lies on the west, east or south edge. Pins are
-0.384 um apart. Coordinates are from the lower left corner of the top in R0, as
-placed in run r18.
+0.384 um apart. Coordinates are pin centres from the lower left corner of the
+top in R0, as placed in run r23.
 
 .. list-table::
    :header-rows: 1
@@ -78,11 +73,11 @@ placed in run r18.
    * - ``trk_valid``, ``trk_last``, ``trk_data[63:0]``, ``trk_ready``
      - west
      - M4
-     - y = 104.124 to 129.468, centred on the spine
+     - y = 98.988 to 124.332, centred on the spine
    * - ``res_valid``, ``res_last``, ``res_data[63:0]``, ``res_ready``
      - east
      - M4
-     - y = 104.124 to 129.468, centred on the spine
+     - y = 98.988 to 124.332, centred on the spine
    * - ``clk_trig``, ``rst_trig_n``, ``clk_cfg``, ``rst_cfg_n``
      - south
      - M5
@@ -99,10 +94,10 @@ placed in run r18.
    * - ``VDD``, ``VSS``
      - whole die
      - M7
-     - 463 straps of VDD and 464 of VSS, see `Supply`_
+     - 443 straps of VDD and 444 of VSS, see `Supply`_
 
-The tile of run r18 has its 147 signal pins on M5 along the edge that faces the
-spine, and its supply pins are 26 M5 straps of each net.
+The tile of run r23 has its 147 signal pins on M5 along the edge that faces the
+spine, and its supply pins are 24 M5 straps of each net.
 
 Clocks
 ------
@@ -135,16 +130,15 @@ every clock gate is cloned over clusters of at most 20 registers and every leaf
 net is balanced with delay cells. In the top a trunk of repeaters runs from the
 ``clk_trig`` pin through a hub and an H-tree to one tap for each tile column,
 and the top's own registers hang on a tree of the same kind as the tile's. The
-tile of run r18 clocks its registers 210.8 to 241.2 ps after its pin at SS in
-the placement estimate. Routed, its own sign-off reads a mean arrival of
-193.4 ps at SS, 147.6 ps at TT and 123.4 ps at FF, with every port register
-within 22.8 ps of that mean.
+tile's own sign-off of run r23 reads a mean arrival of 182.7 ps at SS,
+139.4 ps at TT and 116.8 ps at FF, with every port register within 15.2 ps of
+that mean.
 
 The table gives the late arrival of the rising edge at the block's flip-flops
-from each clock pin, measured flat over both levels of run r18 on their final
+from each clock pin, measured flat over both levels of run r23 on their final
 netlists with extracted parasitics (``make measure``).
 
-.. list-table:: Clock arrival from the pin, run r18
+.. list-table:: Clock arrival from the pin, run r23
    :header-rows: 1
 
    * - Clock
@@ -155,50 +149,50 @@ netlists with extracted parasitics (``make measure``).
      - Skew (ps)
    * - ``clk_trig``
      - SS
-     - 503.3
-     - 525.7
-     - 554.6
-     - 51.2
+     - 499.2
+     - 520.7
+     - 560.0
+     - 60.7
    * - ``clk_trig``
      - TT
-     - 396.0
-     - 416.9
-     - 445.1
-     - 49.1
+     - 395.6
+     - 413.9
+     - 440.1
+     - 44.5
    * - ``clk_trig``
      - FF
-     - 334.4
-     - 356.0
-     - 385.2
-     - 50.8
+     - 335.4
+     - 354.2
+     - 375.7
+     - 40.3
    * - ``clk_cfg``
      - SS
-     - 121.6
-     - 131.2
-     - 137.5
-     - 15.9
+     - 116.6
+     - 130.0
+     - 136.2
+     - 19.7
    * - ``clk_cfg``
      - TT
-     - 91.8
-     - 99.2
-     - 104.6
-     - 12.8
+     - 86.8
+     - 99.0
+     - 105.9
+     - 19.1
    * - ``clk_cfg``
      - FF
-     - 75.8
-     - 83.2
-     - 88.2
-     - 12.4
+     - 71.7
+     - 83.5
+     - 91.1
+     - 19.4
 
 The specification allows at most 595 ps of insertion and 100 ps of skew on
-``clk_trig``, which run r18 meets at every corner. The same measurement times
-both levels flat with positive slack at every corner, the worst being +0.7 ps
-of setup at SS and +11.3 ps of hold at FF.
+``clk_trig``, which run r23 meets at every corner. The same measurement times
+both levels flat with positive slack at every corner, the worst being +6.9 ps
+of setup at SS and +10.4 ps of hold at FF.
 
 Balance the registers on your side of the track and result ports to the mean
 arrival, because the port budgets count from it. In the top's own sign-off of
-run r18 the ``clk_trig`` port registers lie within 13.4 ps of a mean arrival of
-489.9 ps at SS, 389.6 ps at TT and 332.6 ps at FF.
+run r23 the ``clk_trig`` port registers lie within 17.9 ps of a mean arrival of
+485.5 ps at SS, 386.4 ps at TT and 330.1 ps at FF.
 
 Supply
 ------
@@ -215,14 +209,14 @@ The drop analysis assumes that the chip feeds the block from a bump array of
 along each row. Each bump must land on a pad of about 16 x 16 um whose via
 stacks reach every M7 strap of its net under it. The analysis takes the
 crossings of those straps with the same net's M6 straps under each pad as ideal
-sources (60 VDD and 55 VSS bumps, 8,496 and 7,920 points). A bump that reaches
+sources (55 VDD and 55 VSS bumps, 7,788 and 7,920 points). A bump that reaches
 only the nearest strap at one point reads about twice the drop, because the
 current then spreads out of a single strap. The drop in your bumps and upper
 metal down to those points is not part of the block's share. Each rail is
 allowed 3% static drop inside the block, shared out as below because the drops
 of the two levels add. The SRAMs are counted at 4 mW for each 256 x 64 and 3 mW for the 128 x 64.
 
-.. list-table:: Static drop, run r18
+.. list-table:: Static drop, run r23
    :header-rows: 1
 
    * - Level
@@ -231,12 +225,12 @@ of the two levels add. The SRAMs are counted at 4 mW for each 256 x 64 and 3 mW 
      - VSS
    * - ``dtf_tile``, from its M5 pins
      - 1.5%
-     - 0.24% (1.69 mV)
-     - 0.22% (1.57 mV)
+     - 0.30% (2.09 mV)
+     - 0.27% (1.87 mV)
    * - ``dtf_top``, from the feed points
      - 1.5%
-     - 0.66% (4.63 mV in ``u_tile1``)
-     - 0.87% (6.07 mV at ``u_sram_res``)
+     - 0.69% (4.80 mV in ``u_tile7``)
+     - 0.87% (6.09 mV at ``u_sram_res``)
 
 Port budgets
 ------------
@@ -347,7 +341,7 @@ between loads. Every flip-flop except those of the synchronizers is a scan
 flip-flop, every clock gate takes ``scan_en`` on its test enable, and no chain
 mixes the two clocks.
 
-.. list-table:: Chains of run r18
+.. list-table:: Chains of run r23
    :header-rows: 1
 
    * - Chains
@@ -358,29 +352,29 @@ mixes the two clocks.
    * - 2k (k = 0 to 7)
      - ``clk_trig``
      - first chain of tile k
-     - 3,769
-     - inverted
+     - 2,948
+     - not inverted
    * - 2k + 1
      - ``clk_trig``
      - second chain of tile k
-     - 3,770
-     - not inverted
+     - 2,949
+     - inverted
    * - 16
      - ``clk_trig``
      - the top's ``clk_trig`` flip-flops
-     - 2,854
+     - 2,856
      - not inverted
    * - 17
      - ``clk_cfg``
      - the register port
-     - 300
-     - not inverted
+     - 301
+     - inverted
 
-A full load therefore takes 3,770 shift cycles. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The chains hold all 63,466 scan
+A full load therefore takes 2,949 shift cycles. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. The chains hold all 50,333 scan
 flip-flops. The scan shift simulation of ``make measure`` traced them on the
-final netlists of run r18 and shifted a pattern through all 18 in
-3,834 cycles without a wrong bit.
+final netlists of run r23 and shifted a pattern through all 18 in
+3,013 cycles without a wrong bit.
 
 Estimates
 ---------
@@ -490,57 +484,60 @@ view, and make stops on any failure. A missing or unreadable view fails.
 What was read back
 ~~~~~~~~~~~~~~~~~~
 
-``make handoff`` read the final databases and GDS of run r18 (tile: 244,046
-instances with fill; top: 541,803 instances with the tiles' cells counted once
+``make handoff`` read the final databases and GDS of run r23 (tile: 222,900
+instances with fill; top: 510,572 instances with the tiles' cells counted once
 a tile), wrote every view from them and read each one back. All 17 read-backs
 of each level print ``readback: PASS``.
 
-.. list-table:: Read-back, run r18
+.. list-table:: Read-back, run r23
    :header-rows: 1
 
    * - View
      - ``dtf_tile``
      - ``dtf_top``
    * - LEF
-     - 138.618 x 104.490 um as the die, 149 pins with VDD and VSS, pins on
+     - 131.922 x 99.360 um as the die, 149 pins with VDD and VSS, pins on
        M5, M1 to M5 blocked
-     - 631.530 x 233.550 um as the die, 251 pins with VDD and VSS, pins on
+     - 604.746 x 223.290 um as the die, 251 pins with VDD and VSS, pins on
        M4, M5 and M7, M1 to M7 blocked
    * - Liberty at SS, TT and FF
      - 0.63 V and 100 C, 0.7 V and 25 C, 0.77 V and 0 C; 149 pins, 68
        clock-to-output, 78 setup and 78 hold arcs; worst clock to output
-       502.8, 371.3 and 297.3 ps (``scan_out[1]``)
+       467.1, 340.4 and 269.4 ps (``scan_out[1]``)
      - same operating points; 251 pins, 107 clock-to-output, 94 setup and
-       91 hold arcs; worst clock to output 1,491.5, 1,185.7 and 1,003.1 ps
+       91 hold arcs; worst clock to output 1,437.7, 1,126.2 and 938.7 ps
        (``scan_out[15]``, a shift-mode output)
    * - GDS
-     - top cell ``dtf_tile`` on the die, 133 cells, metal on M1 to M5
-     - top cell ``dtf_top`` on the die, 161 cells, metal on M1 to M7
+     - top cell ``dtf_tile`` on the die, 132 cells, metal on M1 to M5
+     - top cell ``dtf_top`` on the die, 159 cells, metal on M1 to M7, the
+       tile's cell as in its abstract
    * - Netlists
-     - 147 and 149 ports, 244,046 instances linked, only the 7 filler and tap
+     - 147 and 149 ports, 222,900 instances linked, only the 7 filler and tap
        masters without timing
-     - 249 and 251 ports, 541,803 instances linked, only the 7 filler and tap
-       masters without timing
+     - 249 and 251 ports, 510,572 instances linked, only the 7 filler and tap
+       masters without timing; on the netlist with supplies the three SRAMs
+       have no supply pins, since their views have none
    * - SPEF at SS, TT and FF
-     - 86 drivers without parasitics (88 on the netlist with supplies), none
+     - 74 drivers without parasitics (76 on the netlist with supplies), none
        of them with a load
-     - 62 drivers without parasitics (64 on the netlist with supplies), none
+     - 63 drivers without parasitics (65 on the netlist with supplies), none
        of them with a load
    * - SDC, function mode
-     - setup +0.7, +293.9, +425.6 ps and hold +28.9, +20.5, +12.9 ps at SS,
+     - setup +7.7, +300.3, +408.3 ps and hold +33.4, +20.8, +13.5 ps at SS,
        TT and FF
-     - setup +7.8, +198.6, +282.7 ps and hold +23.7, +17.5, +11.7 ps at SS,
+     - setup +9.2, +173.3, +261.5 ps and hold +21.5, +15.2, +9.9 ps at SS,
        TT and FF
    * - SDC, shift mode at SS
-     - setup +9,264.0 ps, hold +45.5 ps
-     - setup +926.0 ps, hold +39.0 ps
+     - setup +9,154.5 ps, hold +43.9 ps
+     - setup +928.2 ps, hold +41.3 ps
 
-The function-mode slacks of the read-back equal the setup figures of each
-level's own sign-off of run r18 (tile +0.7 ps, top +7.8 ps at SS). The supply
-ports of the netlist with supplies carry no parasitics and are left out of the
-SPEF's check.
+The function-mode setup slacks at SS of the read-back equal those of each
+level's own sign-off of run r23 (tile +7.7 ps, top +9.2 ps). The top's hold at
+FF reads +9.9 ps here, on the tile's timing views, against +10.4 ps in the
+sign-off, which times the tiles flat. The supply ports of the netlist with
+supplies carry no parasitics and are left out of the SPEF's check.
 
-``make check-bad-handoff`` feeds damaged copies of the tile's views of run r18
+``make check-bad-handoff`` feeds damaged copies of the tile's views of run r23
 to the same read-backs, and each of its eight damaged views gave a
 ``readback: FAIL`` line (a LEF cut short, a LEF without ``scan_out[1]``, a
 missing FF Liberty, the SS Liberty renamed as FF, the same with the FF operating
@@ -549,9 +546,10 @@ point in its header, a GDS cut short, a missing GDS and a SPEF cut short).
 Open items
 ----------
 
-The sign-off's pending list is empty: every check of both levels passes in run
-r18. What follows is not a sign-off miss, but changes what your side must allow
-for or what the figures rest on.
+Every check of both levels passes in the release sign-off of run r23. The
+sign-off's pending list holds one row of the project's own, the tile's cell
+estimate, which no check fails. What follows is not a sign-off miss, but
+changes what your side must allow for or what the figures rest on.
 
 .. list-table::
    :header-rows: 1
@@ -566,13 +564,14 @@ for or what the figures rest on.
        (`Supply`_)
      - a sparser array, or bumps that reach only one strap, read about twice
        the drop
-   * - Setup at SS has +2.5 ps of margin in the tile and +17.5 ps at the top (r21)
+   * - Setup at SS has +7.7 ps of margin in the tile and +9.2 ps at the top
      - a slower clock edge or longer port wiring on your side than the port
        budgets allow has no margin to take from
-   * - The tile has 56,781 synthesized cells, 9% over the 52,000 of its size
-       limit's planning figure (the size check allows 78,000)
+   * - The tile has 53,284 synthesized cells, against the specification's
+       estimate of about 26,000 and 2.5% over its size limit's planning
+       figure of 52,000 (the size check allows 78,000)
      - none; the outline and power figures already include it
-   * - The repeat of the databases across machines is shown on one machine
-       only (run records r19 and r21)
-     - compare a rebuild's ``build/signoff/fingerprint.txt`` with that of r21
-       before you take its views
+   * - The top's databases of release 1.1 were built on one machine only; the
+       tile's are byte for byte those of run r22 on another machine
+     - compare a rebuild's ``build/signoff/fingerprint.txt`` with that of
+       run r23 before you take its views

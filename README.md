@@ -11,35 +11,32 @@ ports.
 
 ![Routed top of release 1.1 with its eight tiles and three SRAMs (run r23)](runs/top_route_r23.png)
 
-Release 1.1 reads **SIGNOFF PASS** at both levels and passes `make measure`
-(28 of 28) in run r23 (`runs/r23_release_1_1_repairs.rst`). Its RTL is the
-freeze of commit 23ef6ee with two repairs (commits 524948e and d359b84,
-specification, RTL freeze of release 1.1), its flow that of commit 0286109,
-and its records those of commit 255faa4. Run r23 built both levels with
-`make -j 3 signoff THREADS=8` from a clean checkout of commit f8f6eee, and the
-top's sign-off ran again from a clean checkout of commit 255faa4 after its
-figures were recorded:
+**Release 1.1** is the released design and the one to integrate: the RTL of
+commit d359b84 (the freeze of commit 23ef6ee with the repairs of commits
+524948e and d359b84, specification, RTL freeze of release 1.1), laid out in
+run r23 (`runs/r23_release_1_1_repairs.rst`). From a clean checkout of commit
+f24752f with the lock beside it, `signoff run --release` reads **SIGNOFF PASS**
+at both levels and `make handoff` reads back every view of both levels
+(34 of 34); `make measure` passes 28 of 28 on the same databases:
 
-- `dtf_tile`: SIGNOFF PASS, 28 passed, record 17 of 17. Setup +7.7 ps at SS,
-  hold +13.5 ps at FF, 53,284 synthesized cells, die 13,108 um2, static drop
-  0.30% (VDD) and 0.27% (VSS), DRC clean. Every database of the tile is that
-  of run r22, byte for byte, on another machine.
-- `dtf_top`: SIGNOFF PASS, 29 passed, record 22 of 22. Setup +9.2 ps at SS
-  (`res_ready` into the clock gates of `u_result_out`), hold +10.4 ps at FF, die 135,034 um2,
-  static drop 0.69% (VDD, `u_tile7`) and 0.87% (VSS, `u_sram_res`), DRC clean.
-- `make measure`: flat timing of both netlists holds at every corner, hold at
-  FF +10.4 ps included (-2.9 ps in r22, before the track inputs' hold budget
-  was padded in commit 0286109).
+- `dtf_tile`: SIGNOFF PASS (release), 29 passed, lock 3 of 3, record 17 of 17.
+  Setup +7.7 ps at SS, hold +13.5 ps at FF, 53,284 synthesized cells, die
+  13,108 um2, static drop 0.30% (VDD) and 0.27% (VSS), DRC clean. Its
+  databases are byte for byte those of run r22 on another machine.
+- `dtf_top`: SIGNOFF PASS (release), 30 passed, lock 3 of 3, record 22 of 22.
+  Setup +9.2 ps at SS (`res_ready` into the clock gates of `u_result_out`),
+  hold +10.4 ps at FF, die 135,034 um2, static drop 0.69% (VDD, `u_tile7`)
+  and 0.87% (VSS, `u_sram_res`), DRC clean.
+- `make measure`: flat timing of both netlists holds at every corner (setup
+  +6.9 ps at SS, hold +10.4 ps at FF).
 
-The release runs (`signoff run --release` with the lock) and `make handoff`
-have not been run on r23, and the integration document's tables are those of
-release 1.0.1. **Release 1.0.1** (commit 40ce03e with the records of 8846a12
-and 4c6620a, run r21) therefore remains the released design. Verdict excerpts
-with the three worst setup paths at SS and the worst hold path at FF of each
-level are in `runs/signoff/*_r23.txt`, the measurements in
-`runs/measure_r23.txt` and the fingerprint in `runs/fingerprint_r23.txt`.
-`signoff/pending` holds one row of the project's own, the tile's cell estimate
-(below).
+The integration document gives outline, pins, clocks, supply, port budgets,
+scan, views and their read-back, all measured on run r23. Verdict excerpts are
+in `runs/signoff/*_r23_release.txt` (release runs) and `runs/signoff/*_r23.txt`
+(with the three worst setup paths at SS and the worst hold path at FF of each
+level), the measurements in `runs/measure_r23.txt` and the fingerprint in
+`runs/fingerprint_r23.txt`. `signoff/pending` holds one row of the project's
+own, the tile's cell estimate (below).
 
 ## Targets and results
 
@@ -63,7 +60,7 @@ Release 1.1 figures are from run r23 (commits f8f6eee and 255faa4), release
 | Static IR drop | 1.5% per level | tile 0.30%; top 0.69% (VDD), 0.87% (VSS) | tile 0.24%; top 0.66%, 0.87% | sign-off |
 | DRC | clean | clean | clean | sign-off |
 | Outline | 14,500 um2 tile, 151,800 um2 top (ceilings) | 13,108 and 135,034 um2 (goals of 1.1) | 14,484 and 147,494 um2 | sign-off goals |
-| Layers | tile M5, top M7 | as 1.0.1 | tile M5, top M7 | floorplan check |
+| Layers | tile M5, top M7 | tile M5, top M7 | tile M5, top M7 | floorplan check |
 
 ### Power by workload
 
@@ -92,17 +89,14 @@ stitching; both levels placed, clock trees of the flow's own design, routed,
 repaired by the scripted ECO stage on the routed database, filled and streamed
 to GDS by `make`, on the outlines of release 1.1; a flow whose databases repeat
 from one run to the next and, for the tile, from one machine to another (runs
-r21 to r23); the sign-off of both levels of release 1.1 from a clean checkout
-with `make measure` passing (run r23); the project's own measurements, each
+r21 to r23); the release sign-off of both levels of release 1.1 from a clean checkout
+with the lock compared, `make measure` passing and every view of `make
+handoff` read back (run r23); the project's own measurements, each
 seen to fail on a bad input (`make check-bad`, `make check-bad-measure`,
 `make check-bad-handoff`).
 
 Open:
 
-- Release 1.1 is not yet released: the release runs with the lock, `make
-  handoff` and the integration document's tables have not been done for r23.
-  Views by `make handoff` were read back for r22's databases (34 of 34), whose
-  tile is r23's.
 - The tile's 26,000-cell estimate, in `signoff/pending` (Release 1.1, below).
 - The top's databases have been built on one machine only since the RTL
   repairs; the tile's repeat those of r22 from the AMD machine on the Intel
@@ -146,7 +140,9 @@ not have. Neither changes the tile's netlist or the outlines. The top's
 implementation constraints also pad hold on the track inputs by 15 ps (commit
 0286109). Run r23 laid both levels out again from scratch, so no ECO or metal
 change of r22's layout was made, and the figures were recorded from r23
-(commit 255faa4).
+(commit 255faa4). `make -j 3 signoff` in a clean checkout of commit f24752f
+rebuilds the databases of release 1.1; run r23 built them from commit f8f6eee,
+whose RTL, constraints and flow are the same.
 
 The specification's estimate of 26,000 cells for the tile stays open in
 `signoff/pending`: after three attempts (run r20's mapping trials, the track
@@ -157,21 +153,14 @@ specification's 52,000-cell limit, inside the size check's 78,000.
 
 ## Release 1.0.1
 
-Release 1.0.1 is the released design: the RTL of release 1.0 (commit 2d60b8e)
-with the flow of commit 40ce03e, the figures recorded from run r21 (commit
-8846a12) and the corrected fingerprint script (commit 4c6620a). Run r21 built
-it twice from clean checkouts, at 8 threads and at 4 threads with the C
-library's SSE2 math routines, with the same databases at every stage
-(`runs/r21_repeatable_release.rst`). `signoff run --release` read SIGNOFF PASS
-for `dtf_tile` (29 passed) and `dtf_top` (30 passed), and `make handoff` read
-back 17 of 17 views per level. Its layout is in `runs/top_route.png` and
-`runs/tile_route.png`. Rebuild it with
-
-    git checkout 069534c && make -j 3 signoff
-
-(commit 069534c holds the flow of 40ce03e and the records of r21). Release 1.0
-(commit 14d0aa9, run r18) is replaced by it, because it did not rebuild to its
-recorded figures on another machine.
+Release 1.0.1 (RTL of commit 2d60b8e, flow of commit 40ce03e, run r21) was
+released before release 1.1 and is replaced by it. Its configuration crossing
+has a defect: after a `clk_trig` reset it can load, as the reload, a transfer
+whose snapshot was taken during the reset, so that `trk_ready` rises with a
+configuration that lacks the last register write and the first events are
+processed with it. Release 1.1 repairs it (commit 524948e). The layout of
+release 1.0.1 is in `runs/top_route.png` and `runs/tile_route.png`, and commit
+069534c rebuilds it with `make -j 3 signoff`.
 
 ## Using it
 
