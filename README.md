@@ -102,7 +102,7 @@ Open:
   repairs; the tile's repeat those of r22 from the AMD machine on the Intel
   machine of r23.
 - The SRAM views are typical only, so SRAM timing at SS and FF, their power
-  and their share of the drop are estimates (integration notes, Estimates).
+  and their share of the drop are estimates (integration document, Estimates).
 - Weaknesses of the tests are listed in the verification document (Known
   weaknesses).
 
